@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later, by working concrete cases through it. The table keeps each fault that
+was shown with a failing case, its severity, the fix taken into the
+specification, and the bench run (``+test=NAME`` of the top-level testbench) or
+flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Three one-flit heads on one VC for three different outputs arrive back
+       to back while the crossbar stalls. A single route register per VC is
+       overwritten, so the first two leave for the third head's output and
+       their departures name it. Two counters keep a count for good.
+     - critical
+     - Route fields are stored beside each head's own buffer entry.
+     - ``stall``: back-to-back short packets on one VC with the allocator
+       stalling, every flit's output checked against the model
+   * - 2
+     - Another group's event reaches this group's selectors at e+9 or later
+       with a broadcast register after the counters.
+     - major
+     - Counts leave the counter register with no further register. The
+       reduction tree may have at most two register stages (integration
+       notes).
+     - ``workload``: ``FIGURE event_latency_cycles`` through a tree model
+       with two stages
+   * - 3
+     - One crossbar ready per port: a head waiting for a busy output stalls
+       the other VCs, and saturation under uniform traffic is near 59%.
+     - major
+     - Requests, ports and readies per VC. The granted VC's flit follows the
+       grant.
+     - ``stall``: one output held busy while the other VCs flow
+   * - 4
+     - Counted with the PCS's registers the round trip is longer than planned,
+       and two VCs of one-flit packets reach only 0.857 flit per cycle.
+     - major
+     - Round trip stated with the PCS registers (6 body, 8 head), and the
+       number of VCs for line rate derived. The workload uses all four.
+     - ``workload``: ``FIGURE port_gbps``; ``stall``: one VC's rate
+   * - 5
+     - A flit's CRC flag is written one cycle after its payload through the
+       same entry clock gate, while the write bus carries the next flit, so
+       the first flit leaves with the second flit's payload.
+     - major
+     - Late fields (CRC flag, route fields, discard mark) have flops with
+       their own enables outside the entry's clock gate.
+     - ``stall``: back-to-back flits on alternating VCs, every payload
+       checked
+   * - 6
+     - With STAGGER set, the phase-0 tiles sample the scan-in retiming flop on
+       the edge on which it changes and load each bit one shift later than
+       the other tiles.
+     - critical
+     - Two retiming flops per chain. Tiles of phases 1 to 3 take the second
+       one when STAGGER is set.
+     - ``shift`` on RTL; chain flush through every chain of every tile on the
+       final netlist with STAGGER set and clear (flow, not yet run)
+   * - 7
+     - The clk copies of the instruction and the scan enable register sit on
+       a phase-0 chain. The first shift loads scan data into them, a zero
+       decodes as FUNC and the tiles capture at full rate.
+     - major
+     - Every clock control flop, the WIR and every stage of the instruction
+       and update synchronizers are kept off the chains.
+     - chain flush on the final netlist with all-zero and all-one patterns
+       (flow, not yet run)
+   * - 8
+     - A bit error moves a body flit to a full VC, or turns it into a head. The
+       flit overruns the VC, or a phantom head takes over the open packet, and
+       an arrival is never matched.
+     - major
+     - Never write into a full VC (drop and count). Every arrival is matched by
+       exactly one departure, closed by its tail, the next head or the drain.
+     - ``crc``: errors on vc, head and tail bits, counters and delta sum back
+       to zero after the drain
+   * - 9
+     - A body flit with a bad CRC leaves before its flag is written and shows
+       no error, and the stale flag marks the next good flit in that entry.
+     - major
+     - A flit never leaves before its own CRC result. The flag is cleared on
+       every write.
+     - ``crc``: bad CRC on body flits at full rate, every ``xbar_crc_err``
+       checked
+   * - 10
+     - ``rst_n`` alone in mid-traffic clears 32 buffered packets whose
+       arrivals the other groups counted. Their counters stay high until a
+       chip-wide reset.
+     - major
+     - The tiles drain on ``rst_n`` and report a departure for each reported
+       arrival, and the exchange keeps running.
+     - ``rst_core``: sum of ``xchg_delta_out`` per output is zero over the
+       run
+   * - 11
+     - With every tile registering its passing event bus, u_tile0's event
+       reaches the top at e+4 and the selectors at e+9.
+     - major
+     - Only the tile's own event is registered. ``ev_in`` passes through
+       buffers.
+     - ``workload`` latency figure; placed timing of the event feedthrough
+       across four tiles (top placement)
+   * - 12
+     - 768 exchange pins over 80 um send about 306 wires into a south band of
+       about 286 tracks below the tiles next to the centre.
+     - major
+     - Centre region widened to about 64 um, so every exchange pin lies
+       below it.
+     - top global routing overflow and congestion map (not yet run)
+   * - 13
+     - The APB bus (87 wires) runs 250 um in a 2.7 um north band of about 74
+       usable tracks, whose M2 also serves the link port buffers.
+     - major
+     - North band of 5.4 um.
+     - top global routing overflow and congestion map (not yet run)
+   * - 14
+     - The scan ports are timed against an internal one-in-four gate of
+       ``clk``. No port shows that phase, so in one alignment of four the
+       tester changes ``test_scan_in`` on the sampling edge.
+     - major
+     - ``test_shift_phase`` marks the core cycle in which phase 0 rises.
+     - ``shift``: scan data aligned to ``test_shift_phase``
+   * - 15
+     - The ``apb_clk`` registers on a top chain follow the asynchronous
+       ``apb_clk`` in shift, so bits are dropped or repeated at each joint.
+     - major
+     - In shift and capture they are clocked from the top's gated clock
+       through ``rip_clock_mux``.
+     - chain flush through every top chain on the final netlist (not yet
+       run); shift timing of the muxed clock
+   * - 16
+     - With STAGGER clear every tile rides phase 0, so the retiming flop to
+       tile paths become same-edge paths with up to 100 ps of skew, and only
+       the staggered mode is timed.
+     - minor
+     - A second shift mode, shift_aligned, is timed and repaired.
+     - hold at FF in shift and shift_aligned (constraints exist; routed
+       timing not yet run)
+   * - 17
+     - All four VCs of a tile request free outputs. An allocator with one
+       arbiter per output answers four readies, but the tile has one flit
+       bus, so three granted flits are lost.
+     - major
+     - The allocator grants at most one VC of a tile per cycle (interface
+       rule), checked by an assertion.
+     - every bench run: allocator model and assertion
+   * - 18
+     - Shifting starts and stops by an asynchronous update carried into
+       ``clk``. Resolved one cycle early or late, a chain moves one bit too
+       few or too many, and tiles on different phases can get different
+       counts.
+     - major
+     - ``test_scan_run`` is sampled once per period and only whole periods
+       are issued. CAPTURE is loaded while shifting is stopped.
+     - ``shift``: stop and restart with ``test_scan_run``
+   * - 19
+     - A lost tail followed by a one-flit packet closes two packets with one
+       flit, but the event carries one departure, so a counter stays one too
+       high in every group.
+     - major
+     - A four-entry departure queue per tile sends one departure per cycle.
+     - ``crc``: a lost tail followed by a one-flit packet on every VC
+   * - 20
+     - The WIR is reset through a synchronizer on ``test_wrck``, which is
+       stopped in the field. The WIR can wake as SHIFT or CAPTURE and the
+       group is dead on some power-ups.
+     - major
+     - ``test_wrstn`` clears the WIR update stage asynchronously.
+     - ``rst_other``: power-up with ``test_wrck`` stopped
+   * - 21
+     - ``rst_n`` of one group clears its counters while the other groups hold
+       packets for an output. The exchange sends only changes, so the counter
+       stays low for as long as the output is busy.
+     - major
+     - Counters and exchange are cleared only by ``cnt_rst_n``, shared by all
+       groups. ``rst_n`` leaves them running.
+     - ``rst_core``: counters track other groups' packets through the reset
+   * - 22
+     - A body flit whose head was corrupted, or that arrives after a reset in
+       mid-packet, has no route and follows the previous packet's output.
+     - major
+     - A non-head flit on a VC with no open packet is discarded up to the next
+       head, with its credit returned and the error counted.
+     - ``crc``: non-head flits on a VC with no open packet

@@ -1,0 +1,357 @@
+Coimbrite-RIP specification
+============================
+
+Coimbrite-RIP is one input group of a 64-port dragonfly switch with
+contention-counter adaptive routing. It receives eight flit links from the PCS,
+checks and buffers their flits, chooses a minimal or a nonminimal switch output
+for every packet from chip-wide contention counts, and hands requests and flits
+to the crossbar allocator. The chip carries eight such groups along its
+crossbar.
+
+The group is built in ASAP7 for a core clock of 1.1 GHz (0.909 ns) at the slow
+corner (SS, 0.63 V, 100 C). It is one hardened tile, ``rip_tile``, placed eight
+times in a row, and a top level, ``rip_top``, that holds the contention
+counters, configuration, clock control and test access between the fourth and
+fifth tile. There are no memory macros: every store is made of flip-flops.
+
+What is seen at the ports and registers is specified in the interface manual
+(Coimbrite-RIP interface). This document gives the structure, the sizes and
+margins and how they were derived.
+
+
+Levels and clocks
+-----------------
+
+.. table:: Levels
+
+   ======== ========== =================== ============ =====================
+   level    module     instances           signal       supply layers
+                                           layers
+   ======== ========== =================== ============ =====================
+   tile     rip_tile   u_tile0 to u_tile7  M1 to M6     M1, M2, M5, M6
+   top      rip_top    one                 M1 to M7     M7, M8, M9
+   ======== ========== =================== ============ =====================
+
+The tile is instantiated without parameter overrides, so its sizing parameter
+``ROUTE_TABLE_DEPTH`` is set by its default value (`Size`_).
+
+.. table:: Clocks
+
+   ========================= ================================= ========= ====================
+   clock                     source                            period    use
+   ========================= ================================= ========= ====================
+   clk                       port ``clk``                      0.909 ns  core, every mode
+   shift_clk0 to shift_clk3  clock gates of ``rip_clkctl``     3.636 ns  shift modes only
+   apb_clk                   port ``apb_clk``                  10 ns     APB, asynchronous
+   test_wrck                 port ``test_wrck``                10 ns     WIR, asynchronous
+   ========================= ================================= ========= ====================
+
+The tile has one clock port, ``clk``. Its constraints call that clock ``clk``
+in every mode and give it the 3.636 ns waveform of a shift phase in shift
+mode.
+
+.. table:: Modes
+
+   ============== ================================================================
+   mode           meaning
+   ============== ================================================================
+   func           functional operation, WIR holds FUNC
+   shift          staggered scan shift: tile pairs on phases 0 to 3
+   shift_aligned  scan shift with STAGGER clear: every tile on phase 0
+   capture        at-speed capture: two ``clk`` cycles through every clock gate
+   ============== ================================================================
+
+The two shift modes are timed apart. Staggering gives the IR-drop case, and
+aligned phases give the hold case between the scan retiming flops and the
+tiles. The tile has the modes func, shift and capture, since a tile sees only
+one phase.
+
+
+Tile
+----
+
+A tile serves one input port. Its data path is a flit pipeline with a
+four-VC buffer in the middle, and a route pipeline that runs beside the buffer
+for heads.
+
+.. table:: Tile stages
+
+   ======= ===================================================================
+   stage   work
+   ======= ===================================================================
+   L       link input register (165 bits and valid) next to the north edge
+   B       flit written into its VC buffer entry, CRC stage 1 (XOR tree of the
+           132-bit message to a 32-bit syndrome, registered)
+   C       CRC compare, the flag written into a flop of its own beside the entry
+   R1      head only, in parallel with B: route table read at the destination
+           group (minimal entry) and at the LFSR index (candidate entry), arrival
+           event
+   R2      64:1 muxes of the registered count vector for both ports
+   R3      selector, {port, nonmin, minimal port} stored beside the head's entry
+   Q       per-VC request registers
+   O       registered crossbar outputs, credit pulse, departure into the queue
+   ======= ===================================================================
+
+The buffer holds 4 VCs x 3 flits of 130 bits in flip-flops, with one clock gate
+per entry. The CRC flag, the discard mark and the route fields of an entry are
+written later than its payload, so they have flops with their own enables
+outside the entry's clock gate. A late write through the entry's gate would
+take the next flit's payload.
+
+Each VC requests the crossbar on its own. An output that is busy holds up only
+the VCs that want it. The allocator grants at most one VC of a tile per cycle,
+because the tile has one flit bus to the crossbar.
+
+Packets are tracked twice. At the input a VC is open from an accepted head to
+its tail, so that a flit without a head is discarded and never takes another
+packet's route. At the output a VC has an open packet from the departure of
+its head to the departure of its tail. A departing head closes any packet that
+is still open on its VC, so a lost tail leaves no count behind. A one-flit head
+after a lost tail closes two packets at once, and the departure queue of four
+entries carries the second departure (Coimbrite-RIP interface, section
+Events).
+
+The tile carries the top's long buses through itself. ``cnt`` and ``cfg`` go
+outwards on buffers, ``ev`` and ``rd`` come inwards on buffers (``rd`` through
+one OR gate per tile). Only the tile's own event, its count register and its
+copy of the configuration bus are registered.
+
+
+Top
+---
+
+.. table:: Top units
+
+   ================ =============================================================
+   unit             work
+   ================ =============================================================
+   rip_events       top event register for both event buses, arrivals and
+                    departures counted per output (0 to 8 each), own delta
+                    register driving ``xchg_delta_out``
+   rip_counters     ``xchg_delta_in`` register, 64 ten-bit counters with floor
+                    and ceiling, saturated six-bit counts to the tiles, COUNT
+                    read-back
+   rip_apb          APB slave on ``apb_clk``, request and acknowledge handshake
+                    into ``clk``, configuration bus and read-back
+   rip_wir          wrapper instruction register and bypass on ``test_wrck``
+   rip_clkctl       instruction synchronizers, shift divider, phase marker,
+                    scan-run sampling, capture window, scan enable, one clock gate
+                    per tile pair and one for the top
+   rip_scan_retime  phase-0 retiming flops between the scan ports and the tiles
+   rip_sync,        wrappers for synchronizers, clock gate cells and the test
+   rip_clock_gate,  clock mux
+   rip_clock_mux
+   ================ =============================================================
+
+The counts leave the counter register through saturation logic and the tiles'
+feedthrough with no further register. An extra broadcast register would add a
+cycle to the event latency, which has no cycle to spare for other groups'
+events.
+
+
+Event latency
+-------------
+
+An event that the tile registers at edge *e* is counted in the selectors'
+compare as follows.
+
+.. table:: Event path
+
+   ====== ================================ =====================================
+   edge   event of this group              event of another group
+   ====== ================================ =====================================
+   e      tile event register              tile event register of that group
+   e+1    top event register               top event register
+   e+2    own delta register               its ``xchg_delta_out``
+   e+3    counter                          reduction tree, L register stages
+   e+4    tile count register              ``xchg_delta_in`` register at e+3+L
+   e+5    R2 register                      counter at e+4+L, tile count register
+                                           at e+5+L, R2 at e+6+L
+   ====== ================================ =====================================
+
+The bound of 8 cycles is met at e+5 inside the group, and at e+8 for other
+groups when the reduction tree has at most two register stages. The top event
+register is the one register stage of wire between the centre and the end
+tiles: u_tile0's event crosses four tiles of feedthrough in one cycle.
+
+
+Credit round trip
+-----------------
+
+The round trip counts from the PCS launching a flit to the PCS launching
+another on the returned credit, with the PCS's credit and flit registers. The
+tile adds five stages for a body flit (L, B, C with Q, the grant cycle and O)
+and seven for a head (R2 and R3 come between C and Q), so the round trip is 6
+cycles for a body flit and 8 for a head. With three entries per VC one VC
+carries at most 3/6 flit per cycle of long packets and 3/8 of one-flit
+packets. One flit per cycle needs at least two VCs with long packets and
+three with one-flit packets. Four VCs leave one VC of margin for a VC that
+waits for a busy output. A deeper buffer would lift the rate of a single VC
+but add 520 flops per entry and VC across the four VCs, which the cell budget
+does not hold.
+
+
+Resets
+------
+
+``rst_n`` resets one group while the rest of the chip keeps running. The other
+groups' counters already hold this group's buffered packets, so the tiles
+drain before they clear. While the tiles drain, they accept nothing, report a
+departure for every packet whose arrival they reported, and then clear. The
+counters and the exchange keep running through the reset and are cleared only
+by ``cnt_rst_n``, which the chip asserts for every group at once. A group that
+cleared its own counters on ``rst_n`` would lose the packets that the other
+groups hold for good, because the exchange carries only changes.
+
+Every core flip-flop has a synchronous reset, because the ASAP7 scan flops have
+no asynchronous reset. Each reset pin is synchronized in its own domain. The
+one exception is the WIR update stage, which ``test_wrstn`` clears
+asynchronously with non-scan flops, so that the block wakes in FUNC with the
+test clock stopped, as it normally is in the field.
+
+The shortest ``rst_n`` pulse is 64 ``clk`` cycles. The drain takes at most 16
+departures a tile (four open packets and twelve buffered heads) plus the
+queue, within 40 cycles, and the core-reset state must reach ``apb_clk``
+(three periods of 10 ns, 33 core cycles) before it ends, so that an APB
+request that was waiting is ended with an error and never executed after the
+reset.
+
+
+Test access
+-----------
+
+The block has full scan and clock gating. A serial WIR on ``test_wrck``
+selects FUNC, SHIFT or CAPTURE, each with a STAGGER bit, and the patterns are
+the same for all eight tiles.
+
+In SHIFT the clock control divides ``clk`` by four with one-in-four enables on
+the clock gates, so phase *p* rises on core edge *p* of every period. With
+STAGGER set tile *i* rides phase min(*i*, 7-*i*), so neighbouring tiles never
+share a phase and each phase carries two tiles. The top rides phase 0. Shift
+periods are issued whole, only while ``test_scan_run`` is high at the period
+boundary. The tester stops shifting with ``test_scan_run`` before it loads
+CAPTURE, so the number of shifts never depends on when the asynchronous update
+is resolved in ``clk``.
+
+``test_scan_in`` is shared by all eight tiles through two phase-0 retiming
+flops per chain. A phase-0 tile samples on the edge on which the first flop
+changes, so it takes the first flop. A tile on phase 1 to 3 with STAGGER set
+would take the new bit a period early from the first flop, so it takes the
+second. Every tile then loads the same bit in the same period. Each tile
+chain output is retimed by one phase-0 flop at the top. These crossings are
+the hold risk in shift and are timed in both shift modes.
+
+In shift and capture the ``apb_clk`` registers are clocked from the top's
+gated clock through ``rip_clock_mux``, so that they shift with the top chains.
+The clock control flops, the WIR and bypass register, and every stage of the
+synchronizers that carry the instruction and the update into ``clk`` stay off
+the chains, because a scan bit in any of them would change the mode in the
+middle of a shift. The first stages of the other synchronizers stay off as
+well.
+
+
+Floorplan
+---------
+
+The block is a strip of about 562 um x 95 um, squeezed between the PCS row
+on the north edge and the crossbar on the south edge. The eight tiles stand in
+one row, u_tile0 to u_tile3 as built from the west edge to the centre and
+u_tile4 to u_tile7 mirrored (MY) from the centre to the east edge. The top's
+own logic fills a centre region of full height. Rows of top cells run along
+the north and south edges for the port buffers and spines.
+
+.. table:: Floorplan sizes
+
+   ================ =================== =====================================================
+   item             size                derivation
+   ================ =================== =====================================================
+   tile             60.48 x 83.16 um    21,000 cells at 56% utilization; 1,120 sites by
+                    (5,029 um2)         308 rows
+   north band       5.4 um (20 rows)    link port buffers and the APB bus, 87 wires over
+                                        250 um on the horizontal layers
+   south band       6.5 um (24 rows)    crossbar and exchange port buffers, the clock,
+                                        reset and test spine, scan retiming flops
+   block height     95 um               5.4 + 83.16 + 6.5, rounded to rows
+   channels         about 1.6 um        abutting bundle pins need only jumpers
+   centre region    about 64 um         every exchange pin lies below it
+   block width      about 562 um        8 x 60.48 + 64 + channels
+   ================ =================== =====================================================
+
+The tile's height follows from the strip. Its width then follows from its area:
+21,000 cells of about 0.134 um2 on average (flops about a fifth of the cells
+and half of the area) fill 2,816 um2, which is 56% of 5,029 um2. The
+utilization leaves room for the scan flops (wider than plain flops), the clock
+tree, hold buffers and timing repair, which added 8 to 24% of cell area on
+comparable ASAP7 blocks.
+
+.. table:: Pin densities
+
+   ================================= ======= ============ ===========================
+   edge                              pins    length       density
+   ================================= ======= ============ ===========================
+   tile north (link)                 170     60.48 um     2.8 per um
+   tile south (crossbar, clock,      about   60.48 um     3.6 per um
+   reset, test)                      215
+   tile centre side (cnt_in, cfg_in, 497     83.16 um     6.0 per um on M4 and M6
+   ev_out, rd_out)
+   block south centre (exchange)     768     64 um        12 per um on M5 and M7
+   ================================= ======= ============ ===========================
+
+M4 and M6 give about 36 horizontal tracks per um together, so a tile's side
+edges use a sixth of them. M5 and M7 give about 36 vertical tracks per um, of
+which half are taken as usable pin slots (18 per um), so the exchange pins
+need 43 um of the centre region's 64.
+
+The exchange pins determine the centre region's width. If they spread beyond
+it, the wires of the tiles next to the centre must turn inwards in the south
+band together with the scan and clock spine, and the band overflows. The
+north band carries the APB bus across the west half. 87 wires over about
+150 usable tracks in 5.4 um leave room for the link port buffers on M2.
+
+
+Power grid
+----------
+
+The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M7 straps over the whole block and an M8 and M9 mesh fed from the
+bumps, which stand on a 45 um grid, VDD and VSS in a checkerboard.
+
+Static drop must stay within 3% per rail at 1.25 times the power of each
+workload, which is 2.4% at the workload's own power. The drops of the levels
+add, so the limit is shared out: 1.8% for the top, from the bumps through M9
+to M7 and the tiles' M6 pins, and 0.6% for the tile, from its M6 pins to the
+rails. The tile's share is the smaller one because its current travels at most
+half a strap pitch on M5 and M6 and one rail segment on M1 and M2, while the
+top's current spreads from bumps that are 45 um apart.
+
+The two workloads are all eight ports at line rate with random payload (func)
+and staggered shift (shift). Staggering spreads the shift edges of the tile
+pairs over four core cycles, so that full-toggle shift does not switch the
+whole block on one edge.
+
+
+Size
+----
+
+The requirements estimate 21,000 cells per tile and 15,000 at the top, about
+183,000 cells in all. The route table is the main size lever: each entry adds 8
+flip-flops and two taps of the two read muxes. ``ROUTE_TABLE_DEPTH`` may lie
+between 64 and 256 and is chosen after the first synthesis to come nearest
+21,000 cells per tile, without padding or cutting function.
+
+
+Integration
+-----------
+
+* The reduction tree between the groups' ``xchg_delta_out`` and
+  ``xchg_delta_in`` must have at most two register stages, or other groups'
+  events miss the 8-cycle bound.
+* The crossbar allocator must grant at most one VC of a tile in any cycle.
+* ``cnt_rst_n`` must be asserted for every group at once. At power-up it is
+  asserted together with ``rst_n`` for at least 64 ``clk`` cycles with
+  ``clk`` running.
+* The PCS must not present a flit while ``link{i}_up`` is low, and starts with
+  no credits.
+* The tester aligns scan data with ``test_shift_phase``, stops shifting with
+  ``test_scan_run`` before it loads CAPTURE, and keeps ``rst_n`` high in the
+  test modes.
