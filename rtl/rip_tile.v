@@ -1,6 +1,6 @@
 module rip_tile #(
   parameter ROUTE_TABLE_DEPTH = 128,
-  parameter SCAN_CHAINS = 12
+  parameter SCAN_CHAINS = 13
 ) (
   input  wire                   clk,
   input  wire                   rst_n,

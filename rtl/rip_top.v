@@ -24,10 +24,10 @@ module rip_top (
 
   // the tiles are placed without overrides, so these two must equal the
   // defaults of rip_tile
-  localparam TILE_SCAN_CHAINS = 12;
+  localparam TILE_SCAN_CHAINS = 13;
   localparam ROUTE_TABLE_DEPTH = 128;
 
-  localparam TOP_SCAN_CHAINS = 8;
+  localparam TOP_SCAN_CHAINS = 6;
 
   // links
   input  wire         link0_valid;
