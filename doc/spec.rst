@@ -211,10 +211,11 @@ test clock stopped, as it normally is in the field.
 
 The shortest ``rst_n`` pulse is 64 ``clk`` cycles. The drain takes at most 16
 departures a tile (four open packets and twelve buffered heads) plus the
-queue, within 40 cycles, and the core-reset state must reach ``apb_clk``
-(three periods of 10 ns, 33 core cycles) before it ends, so that an APB
-request that was waiting is ended with an error and never executed after the
-reset.
+queue, and ends 22 cycles after a tile first sees the reset. The APB interface
+checks the core reset on its ``clk`` side, where a request that meets the
+reset is answered with an error at once. The ``apb_clk`` side sees the answer
+through the acknowledge synchronizer, so an ended request is never executed
+after the reset.
 
 
 Test access
@@ -338,6 +339,43 @@ The requirements estimate 21,000 cells per tile and 15,000 at the top, about
 flip-flops and two taps of the two read muxes. ``ROUTE_TABLE_DEPTH`` may lie
 between 64 and 256 and is chosen after the first synthesis to come nearest
 21,000 cells per tile, without padding or cutting function.
+
+
+Timing budgets
+--------------
+
+The block's port budgets are the requirements' (links 320 ps, crossbar
+410 ps, exchange 500 ps, APB and wrapper 4 ns, scan 1 ns in shift), counted
+from the mean clock arrival at the port registers. The usable logic time in
+one core cycle is about 760 ps after the 27 ps uncertainty, 5% OCV,
+clock-to-output and setup.
+
+The tile's own budgets are derived from the block's. Its delays count from its
+own mean clock arrival, which the top's tree lines up with the top's, so a
+cycle leaves 882 ps after the setup uncertainty.
+
+* Link and crossbar ports pass one top port buffer and its wire, allowed
+  30 ps, so the tile keeps 350 ps (link) and 440 ps (crossbar) outside.
+* ``cnt`` and ``cfg`` run outwards from top registers. The top's part up to
+  the centre-side pin of u_tile3 or u_tile4 is 200 ps, and each tile's
+  feedthrough with the jumper to the next tile gets 120 ps (a feedthrough
+  measured about 100 ps after placement). u_tile0's input then arrives at
+  200 + 3 x 120 = 560 ps, so ``cnt_in`` and ``cfg_in`` take 560 ps and
+  ``cnt_out`` and ``cfg_out`` take 882 - 560 - 120 = 202 ps. u_tile0 keeps
+  322 ps to its count and configuration registers.
+* ``ev`` and ``rd`` run inwards. The top's part from the centre-side pin to
+  its register, setup included, is 150 ps, so u_tile0's own event and answer
+  must leave their pin by 882 - 150 - 3 x 120 = 372 ps. ``ev_out`` and
+  ``rd_out`` take 510 ps, and ``ev_in`` and ``rd_in`` take 252 ps.
+* ``rst_n``, ``test_se`` and ``tile_id`` come along the south spine with
+  300 ps outside.
+* In shift (3.636 ns period, 100 ps uncertainty) a phase-1 tile captures
+  909 ps after the phase-0 retiming flops launch, and a phase-3 tile launches
+  909 ps before they capture. The tile gets 909 - 100 - 250 = 559 ps, so its
+  scan delays are 3636 - 909 + 250 = 2977 ps.
+
+Every minimum delay at the tile is 0. The tile meets hold on its own, and the
+top repairs hold on its side of each crossing.
 
 
 Integration
