@@ -118,10 +118,17 @@ number of scan chains in one tile and ``T`` the number of top chains
 
 The link, crossbar and exchange ports are synchronous to ``clk``. Their external
 delays are 320 ps (link), 410 ps (crossbar) and 500 ps (exchange), counted
-from the mean clock arrival at the port registers. The scan ports and
-``test_scan_run`` are timed against ``clk`` in the shift modes with 1 ns of
-external delay. The APB and wrapper ports are timed against their own clocks
-with 4 ns.
+from the mean clock arrival at the port registers. ``test_shift_phase`` has
+500 ps. The APB and wrapper ports are timed against their own clocks with
+4 ns. ``apb_pready`` is also held low directly by ``apb_rst_n``.
+
+In the shift modes the scan ports and ``test_scan_run`` are timed with 1 ns of
+external delay against the ``clk`` edge that opens phase 0, and the functional
+ports keep their budgets against that edge. ``test_scan_run`` changes only
+with the scan data at that edge, three core cycles before it is sampled. In
+the test modes the APB registers run on the gated core clock, so the tester
+holds the APB inputs steady and does not strobe the APB outputs. In func and
+capture the scan ports carry no data and are timed with 450 ps.
 
 
 Flits and packets
