@@ -1,0 +1,2 @@
+# cells added since the grid was built take their supplies here
+global_connect

@@ -1,0 +1,2 @@
+# setup repair with placement parasitics, ahead of legalisation, so placed timing is judged after it
+repair_timing_helper -setup
