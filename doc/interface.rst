@@ -407,9 +407,15 @@ synchronously, except for the wrapper instruction register, which
                   then clears its buffers, route table, error counts and
                   configuration copies. ``ADAPTIVE`` and ``THRESHOLD`` clear. The
                   counters, the event path and ``xchg_delta_out`` keep running.
-                  APB transfers end with an error. Test logic is not affected.
-   cnt_rst_n      The 64 counters, the event registers and ``xchg_delta_out``
-                  clear and stay at zero. Flits keep flowing.
+                  APB transfers that the ``clk`` side takes during the reset end
+                  with an error (see below for the edges). Test logic is not
+                  affected.
+   cnt_rst_n      The 64 counters, the top event registers, the own delta
+                  registers (``xchg_delta_out``) and the ``xchg_delta_in``
+                  register clear and stay at zero. Flits keep flowing, and the
+                  events of packets that arrive during the reset are lost, so
+                  the counts are exact again only once the packets buffered
+                  before its release have drained.
    apb_rst_n      The APB interface clears and answers nothing (``apb_pready``
                   low). A transfer that was being carried into ``clk`` when the
                   reset came may or may not take effect, but never in part.
@@ -418,7 +424,9 @@ synchronously, except for the wrapper instruction register, which
                   returns to functional clocks within four ``clk`` cycles.
    ============== ================================================================
 
-``rst_n`` must be held low for at least 64 ``clk`` cycles. The tiles see it
+``cnt_rst_n`` acts three ``clk`` edges after its pin and must be held low for
+at least four cycles. ``rst_n`` must be held low for at least 64 ``clk``
+cycles. The tiles see it
 three ``clk`` edges after the pin, through a two-stage synchronizer and a
 register. The drain ends within 40 cycles of the tiles seeing the reset, and
 its last departure reaches ``xchg_delta_out`` within two more. A flit presented
