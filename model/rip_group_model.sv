@@ -33,7 +33,7 @@ package rip_group_model_pkg;
   endfunction
 
   class rip_group_model;
-    rip_shared     shared;
+    rip_common     common;
     rip_tile_model tiles[TILES];
     int            address_bits;
     bit            judging;
@@ -69,9 +69,9 @@ package rip_group_model_pkg;
     int            apb_transfers;
 
     function new();
-      shared = new();
+      common = new();
       for (int t = 0; t < TILES; t++)
-        tiles[t] = new(t, shared);
+        tiles[t] = new(t, common);
       set_address_bits(7);
       counter_zero_from = 0;
       counter_zero_until = FOREVER;
@@ -88,11 +88,11 @@ package rip_group_model_pkg;
     endfunction
 
     function void error(int cycle, string text);
-      shared.error(cycle, text);
+      common.error(cycle, text);
     endfunction
 
     function int errors();
-      return shared.errors;
+      return common.errors;
     endfunction
 
     function void start_judging(int cycle);
@@ -110,8 +110,8 @@ package rip_group_model_pkg;
           tiles[t].stop(cycle);
         if (delta_free_until < cycle + RESET_ENTRY_LIMIT + DRAIN_LIMIT || delta_free_until == FOREVER)
           delta_free_until = cycle + RESET_ENTRY_LIMIT + DRAIN_LIMIT;
-        shared.adaptive.clear(0);
-        shared.threshold.clear(0);
+        common.adaptive.clear(0);
+        common.threshold.clear(0);
       end else begin
         core_in_reset = 0;
         core_reset_until[core_reset_until.size() - 1] = cycle;
@@ -271,8 +271,8 @@ package rip_group_model_pkg;
       int row;
       row = cycle % HISTORY;
       foreach (count[k])
-        shared.history[row][k] = count[k];
-      shared.history_known[row] = counts_known;
+        common.history[row][k] = count[k];
+      common.history_known[row] = counts_known;
       foreach (count[k]) begin
         if (cycle + 1 >= counter_zero_from && cycle + 1 <= counter_zero_until)
           count[k] = 0;
@@ -394,12 +394,12 @@ package rip_group_model_pkg;
         return;
       case (apb_target)
         TARGET_ADAPTIVE: begin
-          shared.adaptive.write(data & 1, cycle);
-          apb_settings.push_back(shared.adaptive);
+          common.adaptive.write(data & 1, cycle);
+          apb_settings.push_back(common.adaptive);
         end
         TARGET_THRESHOLD: begin
-          shared.threshold.write(data & 63, cycle);
-          apb_settings.push_back(shared.threshold);
+          common.threshold.write(data & 63, cycle);
+          apb_settings.push_back(common.threshold);
         end
         TARGET_TILE, TARGET_BROADCAST:
           if (apb_word >= 16'h100)
@@ -480,9 +480,9 @@ package rip_group_model_pkg;
           if (read_data != ID_VALUE)
             error(cycle, $sformatf("%s: read 0x%08h, expected 0x%08h", name, read_data, ID_VALUE));
         TARGET_ADAPTIVE:
-          check_setting(cycle, shared.adaptive, read_data, name);
+          check_setting(cycle, common.adaptive, read_data, name);
         TARGET_THRESHOLD:
-          check_setting(cycle, shared.threshold, read_data, name);
+          check_setting(cycle, common.threshold, read_data, name);
         TARGET_COUNT: begin
           bit found;
           found = 0;
@@ -490,8 +490,8 @@ package rip_group_model_pkg;
           high = -1;
           for (int c = apb_start - 2; c <= cycle; c++) begin
             int value;
-            value = shared.history[c % HISTORY][apb_word];
-            if (!shared.history_known[c % HISTORY] || value == read_data)
+            value = common.history[c % HISTORY][apb_word];
+            if (!common.history_known[c % HISTORY] || value == read_data)
               found = 1;
             if (value < low)
               low = value;

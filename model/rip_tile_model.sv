@@ -6,7 +6,7 @@ package rip_tile_model_pkg;
   localparam int UNROUTED = -1000;
 
   // counts and settings that every tile reads, and the errors of the run
-  class rip_shared;
+  class rip_common;
     rip_setting adaptive;
     rip_setting threshold;
     int         history[HISTORY][OUTPUTS];
@@ -41,7 +41,7 @@ package rip_tile_model_pkg;
   class rip_tile_model;
     int          index;
     int          address_bits;
-    rip_shared   shared;
+    rip_common   common;
     rip_setting  route[MAX_ROUTE_ENTRIES];
 
     tile_state_t state;
@@ -82,9 +82,9 @@ package rip_tile_model_pkg;
     bit          last_flit_known;
     logic [138:0] last_flit;
 
-    function new(int tile_index, rip_shared shared_state);
+    function new(int tile_index, rip_common common_state);
       index = tile_index;
-      shared = shared_state;
+      common = common_state;
       address_bits = 7;
       for (int e = 0; e < MAX_ROUTE_ENTRIES; e++)
         route[e] = new(0);
@@ -189,24 +189,24 @@ package rip_tile_model_pkg;
       case (state)
         TILE_RUN:
           if (!up)
-            shared.error(cycle, $sformatf("link%0d_up fell without a reset", index));
+            common.error(cycle, $sformatf("link%0d_up fell without a reset", index));
         TILE_STOPPING:
           if (!up)
             enter_reset(cycle);
           else if (cycle > stop_cycle + RESET_ENTRY_LIMIT)
-            shared.error(cycle, $sformatf("link%0d_up still high %0d cycles into rst_n",
+            common.error(cycle, $sformatf("link%0d_up still high %0d cycles into rst_n",
                                           index, cycle - stop_cycle));
         TILE_RESET:
           if (up)
-            shared.error(cycle, $sformatf("link%0d_up high during rst_n", index));
+            common.error(cycle, $sformatf("link%0d_up high during rst_n", index));
         TILE_STARTING:
           if (up) begin
             if (cycle > release_cycle + LINK_UP_LIMIT)
-              shared.error(cycle, $sformatf("link%0d_up rose %0d cycles after rst_n",
+              common.error(cycle, $sformatf("link%0d_up rose %0d cycles after rst_n",
                                             index, cycle - release_cycle));
             start(cycle);
           end else if (cycle == release_cycle + LINK_UP_LIMIT + 1)
-            shared.error(cycle, $sformatf("link%0d_up not up within %0d cycles of rst_n",
+            common.error(cycle, $sformatf("link%0d_up not up within %0d cycles of rst_n",
                                           index, LINK_UP_LIMIT));
         default: ;
       endcase
@@ -219,7 +219,7 @@ package rip_tile_model_pkg;
       else
         expected = credit_cycle == cycle ? credit_due : 4'b0000;
       if ((expected & ~credit) != 0)
-        shared.error(cycle, $sformatf("link%0d_credit %b, expected %b", index, credit, expected));
+        common.error(cycle, $sformatf("link%0d_credit %b, expected %b", index, credit, expected));
       extra = credit & ~expected;
       for (int v = 0; v < VCS; v++)
         if (extra[v])
@@ -233,7 +233,7 @@ package rip_tile_model_pkg;
       if (buffer[vc].size() != 0)
         freeable = buffer[vc][0].discard && buffer[vc][0].link_cycle + 2 <= cycle;
       if (!freeable) begin
-        shared.error(cycle, $sformatf("link%0d_credit[%0d] without a grant or a discarded flit",
+        common.error(cycle, $sformatf("link%0d_credit[%0d] without a grant or a discarded flit",
                                       index, vc));
         return;
       end
@@ -351,8 +351,8 @@ package rip_tile_model_pkg;
       count_cycle = packet.link_cycle + COUNT_CYCLE;
       select_cycle = packet.link_cycle + SELECT_CYCLE;
       index_mask = (1 << address_bits) - 1;
-      shared.adaptive.possible(select_cycle, adaptive_values);
-      shared.threshold.possible(select_cycle, threshold_values);
+      common.adaptive.possible(select_cycle, adaptive_values);
+      common.threshold.possible(select_cycle, threshold_values);
 
       foreach (minimal[m]) begin
         foreach (phases[p]) begin
@@ -369,8 +369,8 @@ package rip_tile_model_pkg;
                 min_adaptive = minimal[m].entry[6];
                 cand_valid = candidates[c][7];
                 cand_port = candidates[c] & 63;
-                known = shared.tile_count(count_cycle, minimal[m].minport, min_count);
-                known &= shared.tile_count(count_cycle, cand_port, candidate_count);
+                known = common.tile_count(count_cycle, minimal[m].minport, min_count);
+                known &= common.tile_count(count_cycle, cand_port, candidate_count);
                 congested_values.delete();
                 if (known)
                   congested_values.push_back(min_count > (threshold_values[t] & 63)
@@ -396,7 +396,7 @@ package rip_tile_model_pkg;
         end
       end
       if (packet.options.size() == 0)
-        shared.error(packet.link_cycle + COUNT_CYCLE,
+        common.error(packet.link_cycle + COUNT_CYCLE,
                      $sformatf("tile %0d: no route for the head of link cycle %0d (%0d phases)",
                                index, packet.link_cycle, phases.size()));
       miss_heads.push_back(packet);
@@ -415,7 +415,7 @@ package rip_tile_model_pkg;
       int kept[$];
       packet.phases_of(seen);
       if (seen.size() == 0) begin
-        shared.error(cycle, $sformatf("tile %0d: a head of link cycle %0d has no route left",
+        common.error(cycle, $sformatf("tile %0d: a head of link cycle %0d has no route left",
                                       index, packet.link_cycle));
         return;
       end
@@ -423,7 +423,7 @@ package rip_tile_model_pkg;
         if (phases[p] inside {seen})
           kept.push_back(phases[p]);
       if (kept.size() == 0) begin
-        shared.error(cycle, $sformatf("tile %0d: no LFSR phase explains the route of a head (destination %0d)",
+        common.error(cycle, $sformatf("tile %0d: no LFSR phase explains the route of a head (destination %0d)",
                                       index, packet.destination));
         kept = seen;
       end
@@ -447,32 +447,32 @@ package rip_tile_model_pkg;
       logic [138:0] shown;
       shown = {data, vc, head, tail, 6'(port), nonmin, crc_error};
       if (HOLD_IDLE_FLIT && !valid && state == TILE_RUN && last_flit_known && shown !== last_flit)
-        shared.error(cycle, $sformatf("xbar%0d flit ports changed while xbar_valid was low", index));
+        common.error(cycle, $sformatf("xbar%0d flit ports changed while xbar_valid was low", index));
       if (valid) begin
         last_flit = shown;
         last_flit_known = state == TILE_RUN;
       end
       if (out_cycle != cycle) begin
         if (valid && running())
-          shared.error(cycle, $sformatf("xbar%0d_valid without a grant", index));
+          common.error(cycle, $sformatf("xbar%0d_valid without a grant", index));
         else if (valid)
-          shared.error(cycle, $sformatf("xbar%0d_valid during rst_n without a grant", index));
+          common.error(cycle, $sformatf("xbar%0d_valid during rst_n without a grant", index));
         return;
       end
       entry = out_entry;
       out_cycle = -1;
       out_entry = null;
       if (!valid) begin
-        shared.error(cycle, $sformatf("xbar%0d_valid low in the cycle after a grant", index));
+        common.error(cycle, $sformatf("xbar%0d_valid low in the cycle after a grant", index));
         return;
       end
       if (data !== entry.flit.data || vc !== entry.flit.vc || head !== entry.flit.head
           || tail !== entry.flit.tail)
-        shared.error(cycle, $sformatf("xbar%0d flit vc %0d head %0d tail %0d data %h, expected vc %0d head %0d tail %0d data %h",
+        common.error(cycle, $sformatf("xbar%0d flit vc %0d head %0d tail %0d data %h, expected vc %0d head %0d tail %0d data %h",
                                       index, vc, head, tail, data, entry.flit.vc, entry.flit.head,
                                       entry.flit.tail, entry.flit.data));
       if (crc_error != entry.crc_error)
-        shared.error(cycle, $sformatf("xbar%0d_crc_err %0d, expected %0d", index, crc_error,
+        common.error(cycle, $sformatf("xbar%0d_crc_err %0d, expected %0d", index, crc_error,
                                       entry.crc_error));
       entry.packet.keep_phases(phases);
       if (entry.flit.head) begin
@@ -481,7 +481,7 @@ package rip_tile_model_pkg;
         probe.options = entry.packet.options;
         entry.packet.keep_route(port, nonmin);
         if (entry.packet.options.size() == 0) begin
-          shared.error(cycle, $sformatf("xbar%0d head port %0d nonmin %0d, expected one of%s",
+          common.error(cycle, $sformatf("xbar%0d head port %0d nonmin %0d, expected one of%s",
                                         index, port, nonmin, options_text(probe)));
           entry.packet.options = probe.options;
         end else
@@ -498,7 +498,7 @@ package rip_tile_model_pkg;
         end
       end else if (!entry.packet.route_known() || entry.packet.options[0].port != port
                    || entry.packet.options[0].nonmin != nonmin)
-        shared.error(cycle, $sformatf("xbar%0d body port %0d nonmin %0d, expected%s", index,
+        common.error(cycle, $sformatf("xbar%0d body port %0d nonmin %0d, expected%s", index,
                                       port, nonmin, options_text(entry.packet)));
     endfunction
 
@@ -525,13 +525,13 @@ package rip_tile_model_pkg;
         if (req_valid[v]) begin
           if (!expected) begin
             if (!running())
-              shared.error(cycle, $sformatf("xbar%0d_req_valid[%0d] during rst_n", index, v));
+              common.error(cycle, $sformatf("xbar%0d_req_valid[%0d] during rst_n", index, v));
             else if (front == null)
-              shared.error(cycle, $sformatf("xbar%0d_req_valid[%0d] with an empty VC", index, v));
+              common.error(cycle, $sformatf("xbar%0d_req_valid[%0d] with an empty VC", index, v));
             else if (front.discard)
-              shared.error(cycle, $sformatf("xbar%0d_req_valid[%0d] for a discarded flit", index, v));
+              common.error(cycle, $sformatf("xbar%0d_req_valid[%0d] for a discarded flit", index, v));
             else
-              shared.error(cycle, $sformatf("xbar%0d_req_valid[%0d] %0d cycles early (link cycle %0d)",
+              common.error(cycle, $sformatf("xbar%0d_req_valid[%0d] %0d cycles early (link cycle %0d)",
                                             index, v, front.ready_cycle - cycle, front.link_cycle));
             continue;
           end
@@ -543,20 +543,20 @@ package rip_tile_model_pkg;
             probe.options = front.packet.options;
             front.packet.keep_port(port);
             if (front.packet.options.size() == 0) begin
-              shared.error(cycle, $sformatf("xbar%0d_req_port[%0d] %0d, expected one of%s",
+              common.error(cycle, $sformatf("xbar%0d_req_port[%0d] %0d, expected one of%s",
                                             index, v, port, options_text(probe)));
               front.packet.options = probe.options;
             end else
               narrow_phases(cycle, front.packet);
           end else if (!front.packet.route_known() || front.packet.options[0].port != port)
-            shared.error(cycle, $sformatf("xbar%0d_req_port[%0d] %0d for a body flit, expected%s",
+            common.error(cycle, $sformatf("xbar%0d_req_port[%0d] %0d for a body flit, expected%s",
                                           index, v, port, options_text(front.packet)));
         end else if (expected && cycle > grace_until[v])
-          shared.error(cycle, $sformatf("xbar%0d_req_valid[%0d] low, front flit of link cycle %0d ready since cycle %0d",
+          common.error(cycle, $sformatf("xbar%0d_req_valid[%0d] low, front flit of link cycle %0d ready since cycle %0d",
                                         index, v, front.link_cycle, front.ready_cycle));
         if (front != null)
           if (front.discard && running() && cycle > discard_deadline(front)) begin
-            shared.error(cycle, $sformatf("tile %0d VC %0d: discarded flit of link cycle %0d not freed",
+            common.error(cycle, $sformatf("tile %0d VC %0d: discarded flit of link cycle %0d not freed",
                                           index, v, front.link_cycle));
             void'(buffer[v].pop_front());
           end
@@ -572,7 +572,7 @@ package rip_tile_model_pkg;
       if (buffer[vc].size() != 0)
         sendable = !buffer[vc][0].discard;
       if (!sendable) begin
-        shared.error(cycle, $sformatf("tile %0d granted VC %0d with no flit to send", index, vc));
+        common.error(cycle, $sformatf("tile %0d granted VC %0d with no flit to send", index, vc));
         return;
       end
       entry = buffer[vc].pop_front();

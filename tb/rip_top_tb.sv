@@ -509,7 +509,6 @@ module rip_top_tb;
   localparam int SCAN_FLUSH_PERIODS = 340;
 
   bit scan_active;
-  bit scan_noise;
   int scan_run_percent;
   int scan_phase_cycle;
   int scan_periods;
@@ -568,10 +567,16 @@ module rip_top_tb;
       next_period_issued = 0;
       return;
     end
+    // test_scan_run is a three-cycle path in the shift constraints, so it
+    // changes only with the scan data in the cycle that phase 0 opens
     if (test_shift_phase === 1'b1) begin
+      bit run;
       scan_phase_cycle = cycle;
       period_issued = next_period_issued;
-      next_period_issued = 0;
+      run = $urandom_range(99) < scan_run_percent;
+      next_period_issued = run;
+      scan_periods += run;
+      test_scan_run <= run;
       test_scan_in <= SCAN_CHAINS'({$urandom(), $urandom()});
       test_top_scan_in <= TOP_CHAINS'($urandom());
     end
@@ -580,25 +585,16 @@ module rip_top_tb;
     else
       foreach (tile_outputs_last[t])
         tile_outputs_last[t] = tile_outputs(t);
-    if (scan_phase_cycle >= 0 && cycle == scan_phase_cycle + 2) begin
-      bit run;
-      run = $urandom_range(99) < scan_run_percent;
-      test_scan_run <= run;
-      next_period_issued = run;
-      scan_periods += run;
-      // every tile loads the same bits in the same periods, so the tile chain outputs agree
-      if (scan_periods > SCAN_FLUSH_PERIODS) begin
-        reference = test_scan_out[SCAN_CHAINS-1:0];
-        for (int t = 1; t < TILES; t++)
-          if (test_scan_out[t * SCAN_CHAINS +: SCAN_CHAINS] !== reference)
-            model.error(cycle, $sformatf("test_scan_out of tile %0d is %b, tile 0 has %b", t,
-                                         test_scan_out[t * SCAN_CHAINS +: SCAN_CHAINS], reference));
-        scan_compares++;
-      end
-    end else if (scan_noise && scan_phase_cycle >= 0)
-      test_scan_run <= 1'($urandom());
-    else
-      test_scan_run <= 0;
+
+    // every tile loads the same bits in the same periods, so the tile chain outputs agree
+    if (scan_phase_cycle >= 0 && cycle == scan_phase_cycle + 2 && scan_periods > SCAN_FLUSH_PERIODS) begin
+      reference = test_scan_out[SCAN_CHAINS-1:0];
+      for (int t = 1; t < TILES; t++)
+        if (test_scan_out[t * SCAN_CHAINS +: SCAN_CHAINS] !== reference)
+          model.error(cycle, $sformatf("test_scan_out of tile %0d is %b, tile 0 has %b", t,
+                                       test_scan_out[t * SCAN_CHAINS +: SCAN_CHAINS], reference));
+      scan_compares++;
+    end
   endfunction
 
   // wrapper instruction register on test_wrck
@@ -687,6 +683,40 @@ module rip_top_tb;
     bypass_bit = 0;
     bypass_known = 1;
   endtask
+
+  // port rules behind the test-mode timing exceptions
+
+  localparam int TEST_MODE_SETTLE = 16;
+
+  int  test_mode_tail;
+  wire wir_shift = wir_update_stage[1:0] == 2'b01;
+  wire wir_test_mode = wir_update_stage[1:0] == 2'b01 || wir_update_stage[1:0] == 2'b10;
+  wire apb_inputs_held = wir_test_mode || test_mode_tail != 0;
+
+  always @(negedge test_wrstn)
+    wir_update_stage = WIR_FUNC;
+
+  // the clk side leaves a test mode some cycles after the WIR, so the APB
+  // inputs stay held for the settle time that test_shift_phase is given
+  always @(posedge clk)
+    test_mode_tail <= wir_test_mode ? TEST_MODE_SETTLE : (test_mode_tail > 0 ? test_mode_tail - 1 : 0);
+
+  function void port_rule_error(string text);
+    if (model != null)
+      model.error(cycle, text);
+    else
+      $error("%s", text);
+  endfunction
+
+  // the bench drives inputs at the falling edge, so a change at the edge that
+  // opens phase 0 shows as a new value in the cycle in which test_shift_phase is high
+  scan_run_at_phase0: assert property (@(posedge clk)
+      wir_shift && $changed(test_scan_run) |-> test_shift_phase)
+    else port_rule_error("test_scan_run changed outside the cycle in which test_shift_phase is high");
+
+  apb_steady_in_test_modes: assert property (@(posedge clk)
+      apb_inputs_held |-> $stable({apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata}))
+    else port_rule_error("APB inputs changed in SHIFT or CAPTURE");
 
   // apb master
 
@@ -820,11 +850,11 @@ module rip_top_tb;
   function void new_model();
     int errors;
     int error_lines;
-    errors = model != null ? model.shared.errors : 0;
-    error_lines = model != null ? model.shared.error_lines : 0;
+    errors = model != null ? model.common.errors : 0;
+    error_lines = model != null ? model.common.error_lines : 0;
     model = new();
-    model.shared.errors = errors;
-    model.shared.error_lines = error_lines;
+    model.common.errors = errors;
+    model.common.error_lines = error_lines;
     model.set_address_bits(address_bits);
     model.core_reset(cycle, 1);
     model.counter_reset(cycle, 1);
@@ -1165,7 +1195,6 @@ module rip_top_tb;
     wir_load_checked(WIR_SHIFT | WIR_STAGGER);
     wait_cycles(20);
     scan_active = 1;
-    scan_noise = 1;
     scan_run_percent = 85;
     wait_cycles(900);
     scan_run_percent = 100;
@@ -1749,6 +1778,7 @@ module rip_top_tb;
     test_updatewr = 0;
     test_scan_run = 0;
     test_scan_in = 0;
+    wir_update_stage = WIR_FUNC;
     test_top_scan_in = 0;
     xchg_delta_in = 0;
     wrck_running = 1;
