@@ -21,7 +21,7 @@ RTL := $(wildcard rtl/*.v)
 TILE_VIEWS := $(TILE)/rip_tile.lef $(TILE)/rip_tile_slow.lib $(TILE)/rip_tile_typical.lib $(TILE)/rip_tile_fast.lib
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-timing tile-congestion tile-check tile-early tile-image
-.PHONY: top top-synth top-floorplan top-place top-timing top-congestion top-check top-early top-image top-bumps ci clean-flow
+.PHONY: top top-synth top-floorplan top-place top-timing top-congestion top-check top-early top-image top-bumps top-scan-report ci clean-flow
 
 all: tile top
 
@@ -46,12 +46,6 @@ $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_
 	$(TILE_FLOW) do-place
 
 tile-views: $(TILE_VIEWS)
-
-# one corner a session, or the fast view takes the slow clock-to-output
-$(TILE_VIEWS) &: $(TILE)/3_place.odb
-	$(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
-	$(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 
 # setup at the slow corner and hold at the fast one, ideal clocks and placement parasitics
 tile-timing: $(TILE)/3_place.odb
@@ -80,12 +74,12 @@ $(TOP)/1_2_yosys.v: $(RTL) constraints/rip_top_func.sdc flow/rip_top/synth.mk
 
 top-floorplan: $(TOP)/2_floorplan.odb
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(TILE_VIEWS) flow/rip_top/config.mk flow/rip_top/floorplan.tcl flow/rip_top/pdn.tcl flow/rip_top/bumps.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(TILE_VIEWS) flow/rip_top/config.mk flow/rip_top/floorplan.tcl flow/rip_top/pdn.tcl flow/rip_top/bumps.tcl scripts/scan_swap.tcl flow/rip_top/scan_keep.tcl
 	$(TOP_FLOW) do-1_synth do-floorplan
 
 top-place: $(TOP)/3_place.odb
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/connect.tcl
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_repair.tcl flow/connect.tcl
 	$(TOP_FLOW) do-place
 
 top-timing: $(TOP)/3_place.odb
@@ -108,6 +102,9 @@ top-image: $(TOP)/3_place.odb
 top-bumps: $(TOP)/2_floorplan.odb
 	cp $(TOP)/power_sources.toml flow/rip_top/power_sources.toml
 
+top-scan-report: $(TOP)/2_floorplan.odb
+	cp $(BUILD)/reports/asap7/rip_top/base/scan_off_chain.rpt runs/top_scan_off_chain.rpt
+
 # flow part of continuous integration
 ci: tile-place top-synth
 	$(MAKE) --no-print-directory tile-check
@@ -117,3 +114,161 @@ ci: tile-place top-synth
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# clock tree, routing and sign-off of both levels
+.PHONY: tile-cts tile-grt tile-route tile-final top-cts top-grt top-route top-final top-final-image tile-final-image
+.PHONY: signoff signoff-tile signoff-top
+
+tile-cts: $(TILE)/4_cts.odb
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/clock_rc.tcl flow/post_cts.tcl
+	$(TILE_FLOW) do-cts
+
+tile-grt: $(TILE)/5_1_grt.odb
+
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb
+	$(TILE_FLOW) do-grt
+
+tile-route: $(TILE)/5_route.odb
+
+$(TILE)/5_route.odb: $(TILE)/5_1_grt.odb
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+tile-final: $(TILE)/6_final.gds
+
+$(TILE)/6_final.gds: $(TILE)/5_route.odb
+	$(TILE_FLOW) do-finish
+	$(TILE_FLOW) do-gds
+
+# views of the routed tile, one corner a session so that the fast view keeps its own clock-to-output
+$(TILE_VIEWS) &: $(TILE)/6_final.gds scripts/tile_views.tcl
+	grep -v '^set_driving_cell' $(TILE)/6_final.sdc > $(TILE)/6_views.sdc
+	$(TILE_FLOW) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_slow run
+	$(TILE_FLOW) CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_typical run
+	$(TILE_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_fast run
+
+tile-final-image: $(TILE)/6_final.gds
+	IMAGE_DB=$(TILE)/6_final.odb IMAGE_DEF=$(TILE)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(TILE)/6_image.def runs/rip_tile_route.png 480
+
+top-cts: $(TOP)/4_cts.odb
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/clock_rc.tcl flow/post_cts.tcl flow/rip_top/clock_tree.tcl
+	$(TOP_FLOW) do-cts
+
+top-grt: $(TOP)/5_1_grt.odb
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb
+	$(TOP_FLOW) do-grt
+
+top-route: $(TOP)/5_route.odb
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(TILE)/6_final.gds
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+
+top-final-image: $(TOP)/6_final.gds
+	IMAGE_DB=$(TOP)/6_final.odb IMAGE_DEF=$(TOP)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP)/6_image.def runs/rip_top_route.png 1400 $(TILE)/rip_tile.lef
+
+# sign-off runs in a folder of their own for each level; the top's levels check reads the tile's report there
+SIGNOFF_JOBS ?= 4
+
+signoff-tile: $(TILE)/6_final.gds
+	$(SIGNOFF) run signoff/rip_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_tile
+
+signoff-top: $(TOP)/6_final.gds $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/rip_top.toml -j $(SIGNOFF_JOBS) --out build/signoff_top
+
+# both levels from a clean checkout; a failing level does not stop the other
+signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds
+	-$(MAKE) --no-print-directory signoff-tile
+	-$(MAKE) --no-print-directory signoff-top
+	@$(PYTHON_EXE) scripts/verdicts.py build/signoff_tile build/signoff_top
+
+# project checks beside sign-off: scan shift, four-state reset, flat timing, physical targets
+# Each reads the databases of CHECK_STAGE (3_place now, 6_final once routed); the SPEF
+# variables stay empty until extracted parasitics exist.
+.PHONY: checks check-netlists scan-check scan-check-negative xcheck xcheck-negative
+.PHONY: flat-timing flat-timing-negative physical-check physical-check-negative clock-skew clock-skew-negative
+
+CHECKS := build/checks
+CHECK_STAGE ?= 3_place
+CHECK_THREADS ?= 4
+CHECK_TILE_ODB ?= $(TILE)/$(CHECK_STAGE).odb
+CHECK_TOP_ODB ?= $(TOP)/$(CHECK_STAGE).odb
+CHECK_TILE_CHAINS ?= $(BUILD)/reports/asap7/rip_tile/base/scan_chains.rpt
+CHECK_TOP_CHAINS ?= $(BUILD)/reports/asap7/rip_top/base/scan_chains.rpt
+CHECK_TOP_SPEF_SLOW ?=
+CHECK_TOP_SPEF_FAST ?=
+CHECK_TILE_SPEF_SLOW ?=
+CHECK_TILE_SPEF_FAST ?=
+CHECK_TILE_NETLIST := $(CHECKS)/netlist/rip_tile_$(CHECK_STAGE).v
+CHECK_TOP_NETLIST := $(CHECKS)/netlist/rip_top_$(CHECK_STAGE).v
+CHECK_SPEF := '$(CHECK_TOP_SPEF_SLOW)' '$(CHECK_TOP_SPEF_FAST)' '$(CHECK_TILE_SPEF_SLOW)' '$(CHECK_TILE_SPEF_FAST)'
+
+checks:
+	@status=0; \
+	for target in scan-check xcheck flat-timing physical-check clock-skew; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# The databases are read as they stand and never named as prerequisites, so
+# that a check does not start the flow of either level.
+check-netlists:
+	mkdir -p $(CHECKS)/netlist
+	NETLIST_DB=$(CHECK_TILE_ODB) NETLIST_OUT=$(CHECK_TILE_NETLIST) $(OPENROAD) -exit -no_init tests/scan/write_netlist.tcl
+	NETLIST_DB=$(CHECK_TOP_ODB) NETLIST_OUT=$(CHECK_TOP_NETLIST) $(OPENROAD) -exit -no_init tests/scan/write_netlist.tcl
+
+scan-check: check-netlists
+	tests/scan/scan_check.sh $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS) $(CHECKS)/scan
+
+# tile chain 0 stated one flop longer than stitched must fail
+scan-check-negative: check-netlists
+	mkdir -p $(CHECKS)/scan_negative
+	awk '$$1 == "chain" && $$2 == 0 { $$3 = $$3 + 1 } { print }' $(CHECK_TILE_CHAINS) > $(CHECKS)/scan_negative/scan_chains.rpt
+	! tests/scan/scan_check.sh $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECKS)/scan_negative/scan_chains.rpt \
+	  $(CHECK_TOP_CHAINS) $(CHECKS)/scan_negative
+
+xcheck:
+	tests/xcheck/xcheck.sh $(CHECKS)/xcheck
+
+# a power-up without rst_n must leave control outputs unknown
+xcheck-negative:
+	! tests/xcheck/xcheck.sh $(CHECKS)/xcheck_negative +omit_rst_n
+
+flat-timing: check-netlists
+	THREADS=$(CHECK_THREADS) tests/flat_timing/flat_timing.sh $(CHECKS)/flat $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SPEF)
+
+# constraints with the clock alone leave the ports unconstrained
+flat-timing-negative: check-netlists
+	mkdir -p $(CHECKS)/flat_negative
+	! ASAP7_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_TILE_NETLIST=$(CHECK_TILE_NETLIST) FLAT_TOP_SPEF= FLAT_TILE_SPEF= FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_SDC=tests/cases/clock_only.sdc FLAT_REPORT=$(CHECKS)/flat_negative/func_slow.rpt \
+	  sta -no_splash -exit tests/flat_timing/flat_timing.tcl > $(CHECKS)/flat_negative/func_slow.log 2>&1
+	grep -q ' FAIL$$' $(CHECKS)/flat_negative/func_slow.rpt
+	head -n 1 $(CHECKS)/flat_negative/func_slow.rpt
+
+physical-check:
+	PHYS_TILE_ODB=$(CHECK_TILE_ODB) PHYS_TOP_ODB=$(CHECK_TOP_ODB) $(OPENROAD) -exit -no_init tests/physical/physical.tcl
+
+# u_tile0 moved 10 um west widens its channel past the limit
+physical-check-negative:
+	mkdir -p $(CHECKS)/physical_negative
+	CASE_DB=$(CHECK_TOP_ODB) CASE_OUT=$(CHECKS)/physical_negative/rip_top.odb $(OPENROAD) -exit -no_init tests/cases/widen_channel.tcl
+	! PHYS_TILE_ODB=$(CHECK_TILE_ODB) PHYS_TOP_ODB=$(CHECKS)/physical_negative/rip_top.odb \
+	  $(OPENROAD) -exit -no_init tests/physical/physical.tcl
+
+clock-skew: check-netlists
+	THREADS=$(CHECK_THREADS) tests/physical/clock_skew.sh $(CHECKS)/skew $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SPEF)
+
+# without parasitics the clocks have no tree to judge
+clock-skew-negative: check-netlists
+	! THREADS=$(CHECK_THREADS) tests/physical/clock_skew.sh $(CHECKS)/skew_negative $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)

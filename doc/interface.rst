@@ -17,8 +17,8 @@ the stated value between the edges that open and close cycle *n*.
 Block ports (rip_top)
 ---------------------
 
-In the names below *i* is 0 to 7 and selects the tile and link. ``C`` is the
-number of scan chains in one tile and ``T`` the number of top chains
+In the names below *i* is 0 to 7 and selects the tile and link. ``C`` = 13 is
+the number of scan chains in one tile and ``T`` = 6 the number of top chains
 (`Scan`_).
 
 .. table:: Link ports, north edge above tile *i*
@@ -521,7 +521,11 @@ Tile ports (rip_tile)
 
 The tile is hardened once and placed eight times, four as built west of the
 centre and four mirrored east of it. Its "centre side" faces the top logic
-and its "outer side" faces away.
+and its "outer side" faces away. As built, the centre side is the east edge.
+Bit *k* of each inward bus lies at the same height as bit *k* of its outward
+partner, so that mirrored neighbours line up (``ev_out[55:42]`` has no
+partner). Tile pins are on M3 on the north and south edges and on M4 on the
+east and west edges.
 
 .. table:: Tile ports
 

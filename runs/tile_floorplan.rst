@@ -58,8 +58,8 @@ On the placed tile every item passes: routing layers (``MAX_ROUTING_LAYER``
 and the database both M6, as the locked limits give), no signal pin above
 M6, ``check_placement`` and ``check_power_grid`` on VDD and VSS clean, every
 cell supply pin on its net, SLVT 23.7% of 20,228 cells, all ports on their
-edge, 483 bundle pairs at equal heights, 3,892 scan flops on 13 chains of
-299 and 300.
+edge, 483 bundle pairs at equal heights, 3,892 scan flops with their enable
+driven from ``test_se`` and on 13 chains of 299 and 300.
 
 The check was also run with a wrong setting on the command line, as CI
 does, and failed as it should:
@@ -71,7 +71,14 @@ does, and failed as it should:
    ok    routing_layer_database       database top layer M6
    ...
    1 failed
-   make: *** [Makefile:59: tile-check] Error 1
+   make: *** [Makefile:66: tile-check] Error 1
+
+``make ci`` from an empty build folder took 17.0 minutes on 8 threads: 10.8
+for the tile from synthesis to detailed placement (global placement 2.7,
+resizing and repair 1.8, detailed placement 1.6), 2.2 for the top's
+synthesis, then the check, its failing case and the early sign-off of both
+levels, each with SIGNOFF PARTIAL and no failed item. The bench and sign-off
+groups of CI come on top of that.
 
 .. image:: rip_tile_place.png
 

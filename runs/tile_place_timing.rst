@@ -40,53 +40,60 @@ With repair
 
 .. table:: Tile after placement, slow corner
 
-   ===================================== ============ ============ ===========
+   ===================================== ============ ============ ============
    figure                                no repair    repair       repair,
-                                                                   new budgets
-   ===================================== ============ ============ ===========
-   worst setup slack (ps)                -56.7        +0.8         +20.8
+                                                                   current
+                                                                   budgets
+   ===================================== ============ ============ ============
+   worst setup slack (ps)                -56.7        +0.8         +0.9
    total negative setup slack (ps)       -2065.8      0            0
    failing setup endpoints               433          0            0
-   worst register to register (ps)       +208.0       +169.1       +169.1
-   SLVT share of cells                   15.5%        23.7%        23.7%
-   ===================================== ============ ============ ===========
+   worst register to register (ps)       +208.0       +169.1       +180.3
+   SLVT share of cells                   15.5%        23.7%        21.6%
+   placed cells                          20,288       20,228       20,137
+   ===================================== ============ ============ ============
 
 The last column is the same RTL with the constraints that followed, which
-give ``rd`` and ``ev`` 252 ps at the input and 510 ps at the output (20 ps more
-for the feedthrough). The ten worst endpoints are then all ``rd_in`` to
-``rd_out``, with five or six cells each (input buffer, the OR of the tile's
-own answer as an inverter and a NAND2, output buffer):
+move 20 ps of the budget from the tile's outputs to its inputs and give every
+feedthrough 120 ps (560 and 202 ps on ``cnt`` and ``cfg``, 252 and 510 ps on
+``rd`` and ``ev``). The flow copies the constraints at synthesis and reads
+the copy in every later step, so that tile was rebuilt from synthesis. The
+repair then found 18 failing endpoints and cleared them with 76 resizes (54
+a threshold voltage swap), 5 removed buffers and 5 pin swaps. Repair stops at
+zero slack, so the ten worst endpoints are all ``rd_in`` to ``rd_out`` just
+above it, with six or seven cells each (input buffer, the OR of the tile's
+own answer, output buffer and repair buffers):
 
 ::
 
-      slack stages  startpoint   endpoint
-       20.8      5  rd_in[13]    rd_out[13]
-       20.8      5  rd_in[11]    rd_out[11]
-       20.9      6  rd_in[2]     rd_out[2]
-       21.5      5  rd_in[15]    rd_out[15]
-       21.5      5  rd_in[16]    rd_out[16]
-       21.7      5  rd_in[12]    rd_out[12]
-       21.9      6  rd_in[8]     rd_out[8]
-       22.2      6  rd_in[6]     rd_out[6]
-       22.2      6  rd_in[4]     rd_out[4]
-       22.6      5  rd_in[17]    rd_out[17]
+      slack  cells  startpoint   endpoint
+        0.9      6  rd_in[3]     rd_out[3]
+        1.1      7  rd_in[1]     rd_out[1]
+        1.1      6  rd_in[7]     rd_out[7]
+        1.4      6  rd_in[17]    rd_out[17]
+        1.8      6  rd_in[14]    rd_out[14]
+        2.0      6  rd_in[10]    rd_out[10]
+        3.0      6  rd_in[8]     rd_out[8]
+        3.1      6  rd_in[5]     rd_out[5]
+        3.2      6  rd_in[4]     rd_out[4]
+        3.4      6  rd_in[2]     rd_out[2]
 
 None of them is an RTL path. The worst paths inside the tile have over
-160 ps to spare:
+180 ps to spare:
 
-.. table:: Worst path of each kind, slow corner
+.. table:: Worst path of each kind, slow corner, current budgets
 
-   ===================== ========= ====== ======================================================
+   ===================== ========= ====== ============================================================
    kind                  slack     cells  path
-   ===================== ========= ====== ======================================================
-   register to register  +169.1    15     ``u_buffer.flit_data[0]`` to ``u_events.event_out[9]``
-   register to register  +184.8    13     ``u_route.lfsr[1]`` to ``u_route.r1_candidate[5]``
-   input to register     +70.1     9      ``xbar_req_ready[2]`` to ``u_buffer.xbar_data[41]``
-   register to output    +161.1    4      ``u_events.event_out[13]`` to ``ev_out[13]``
-   input to output       +20.8     5      ``rd_in[13]`` to ``rd_out[13]``
-   ===================== ========= ====== ======================================================
+   ===================== ========= ====== ============================================================
+   register to register  +180.3    14     ``u_buffer.flit_data[0]`` to ``u_events.event_out[9]``
+   register to register  +197.3    14     ``u_buffer.flit_data[0]`` to ``u_route.r1_minimal[2]``
+   input to register     +64.4     9      ``xbar_req_ready[2]`` to ``u_buffer.request_route[2][3]``
+   register to output    +198.4    4      ``u_events.event_out[13]`` to ``ev_out[13]``
+   input to output       +0.9      6      ``rd_in[3]`` to ``rd_out[3]``
+   ===================== ========= ====== ============================================================
 
-Hold at the fast corner reads -9.7 ps on 47 endpoints (-126 ps in total)
-with ideal clocks. Hold is repaired after the clock tree, which is not part
-of this flow yet, so that figure is only a reference. Nothing here was run
+Hold at the fast corner reads -9.6 ps on 43 endpoints (-124.4 ps in total)
+with ideal clocks. Hold is repaired after the clock tree, which these runs
+did not build, so that figure is only a reference. Nothing here was run
 with extracted parasitics or a built clock tree.

@@ -18,7 +18,7 @@ proc result {ok item detail} {
   }
 }
 
-# flow settings, with any given on the command line taking their place
+# flow settings, overridden by any given in SETTINGS
 set settings [dict create]
 set config [open $::env(CHECK_CONFIG)]
 foreach line [split [read $config] "\n"] {
@@ -33,7 +33,7 @@ foreach pair [split [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : ""
   }
 }
 
-# targets from the locked limits and the requirements
+# targets
 set limits_file [open $::env(CHECK_LIMITS)]
 set limits [read $limits_file]
 close $limits_file
@@ -196,6 +196,24 @@ proc next_on_chain {net} {
   return $found
 }
 
+# the port a net comes from through buffers, if any
+proc source_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 if {$level eq "rip_tile"} {
   set utilization [expr {100.0 * $cell_area / $core_area}]
   result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
@@ -232,6 +250,14 @@ if {$level eq "rip_tile"} {
     }
   }
   result [expr {[llength $plain_flops] == 0}] scan_flops "[llength $scan_flops] scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
+  set enabled 0
+  foreach name $scan_flops {
+    if {[source_port [[[$block findInst $name] findITerm SE] getNet]] eq "test_se"} {
+      incr enabled
+    }
+  }
+  result [expr {$enabled == [llength $scan_flops]}] scan_enable "$enabled of [llength $scan_flops] scan enables driven from test_se"
+
   set visited [dict create]
   set lengths {}
   set broken {}

@@ -7,7 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-extra_lefs = sys.argv[4:]
+extra_lefs = [os.path.abspath(lef) for lef in sys.argv[4:]]
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 options = db.LoadLayoutOptions()
@@ -31,7 +31,7 @@ for instance in top.each_inst():
     name = instance.property("name")
     if name is None or instance.bbox().empty():
         continue
-    match = re.match(r"(u_[A-Za-z0-9_]+)", name)
+    match = re.match(r"(u_[A-Za-z0-9_]+)\.", name)
     if instance.cell.name == "rip_tile":
         unit = "tile"
     elif match:
@@ -40,6 +40,8 @@ for instance in top.each_inst():
         unit = "port buffers"
     elif instance.cell.name.startswith("TAPCELL"):
         unit = "taps"
+    elif instance.cell.name.startswith("TIE"):
+        unit = "ties"
     else:
         unit = "other"
     if unit not in units:
@@ -52,7 +54,8 @@ view = lay.LayoutView()
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().cell("placement").cell_index(), index)
-colors = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf]
+colors = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x7f7f7f, 0xbcbd22, 0x17becf,
+          0x000080, 0x808000, 0x008080, 0xc0c0c0]
 for number, (unit, layer) in enumerate(sorted(units.items())):
     properties = lay.LayerPropertiesNode()
     properties.source = "%d/0@%d" % (picture.get_info(layer).layer, index + 1)

@@ -15,9 +15,11 @@ proc slack_summary {delay corner} {
     set total [expr {$total + $slack}]
     incr count
   }
-  set worst_path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-  if {[llength $worst_path] > 0} {
-    set worst [sta::time_sta_ui [[lindex $worst_path 0] slack]]
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
   return [format "%s at %s: worst %.1f ps, total negative %.1f ps over %d endpoints" \
     [expr {$delay eq "max" ? "setup" : "hold"}] $corner $worst $total $count]
@@ -31,10 +33,15 @@ puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout slew cap} -digits 1 \
   > $::env(REPORTS_DIR)/3_place_paths_full.rpt
 
-# one line a path, by kind of path: slack, logic stages, start and end
+# the ten worst paths of a kind across clock groups, a line each: slack, cells, start and end
 proc path_lines {title paths} {
-  set lines [list $title [format "%8s %6s  %-55s %s" slack stages startpoint endpoint]]
+  set lines [list $title [format "%8s %6s  %-55s %s" slack cells startpoint endpoint]]
+  set sorted {}
   foreach path_end $paths {
+    lappend sorted [list [sta::time_sta_ui [$path_end slack]] $path_end]
+  }
+  foreach item [lrange [lsort -real -index 0 $sorted] 0 9] {
+    set path_end [lindex $item 1]
     set cells {}
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]

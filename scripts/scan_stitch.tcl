@@ -53,13 +53,15 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
+set in_name [expr {[info exists ::env(SCAN_IN_PORT)] ? $::env(SCAN_IN_PORT) : "test_scan_in"}]
+set out_name [expr {[info exists ::env(SCAN_OUT_PORT)] ? $::env(SCAN_OUT_PORT) : "test_scan_out"}]
 set scan_in {}
 set scan_out {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^test_scan_in\[(\d+)\]$} [$bterm getName] -> c]} {
+  if {[regexp "^$in_name\\\[(\\d+)\\\]\$" [$bterm getName] -> c]} {
     lappend scan_in [list $c $bterm]
   }
-  if {[regexp {^test_scan_out\[(\d+)\]$} [$bterm getName] -> c]} {
+  if {[regexp "^$out_name\\\[(\\d+)\\\]\$" [$bterm getName] -> c]} {
     lappend scan_out [list $c $bterm]
   }
 }

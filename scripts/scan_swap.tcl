@@ -1,11 +1,24 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set enable_port [$block findBTerm test_se]
-if {$enable_port eq "NULL"} {
-  utl::error FLW 811 "no test_se port"
+# enable from the port, or at a top from a pin that the enable register drives
+if {[info exists ::env(SCAN_ENABLE_PIN)]} {
+  lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_pin
+  set enable_net [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
+} else {
+  set enable_port [$block findBTerm test_se]
+  if {$enable_port eq "NULL"} {
+    utl::error FLW 811 "no test_se port"
+  }
+  set enable_net [$enable_port getNet]
 }
-set enable_net [$enable_port getNet]
+
+# flops kept off the chains, as pairs of a name pattern and a reason
+set scan_keep {}
+if {[info exists ::env(SCAN_KEEP_TCL)]} {
+  source $::env(SCAN_KEEP_TCL)
+}
+set kept {}
 
 # every plain flop becomes its scan twin of the same drive and vt
 set swapped 0
@@ -13,7 +26,16 @@ set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+  set reason ""
+  foreach {pattern why} $scan_keep {
+    if {[regexp $pattern [$inst getName]]} {
+      set reason $why
+      break
+    }
+  }
+  if {$reason ne "" && [string match DFF* $name]} {
+    lappend kept [list [$inst getName] $reason]
+  } elseif {[regexp {^DFFHQNx(\d)_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
     set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
 
     # swapMaster refuses a master with more pins, so the flop is made again under its own name
@@ -39,7 +61,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 813 "scan swap: $swapped flops to SDFH"
+utl::info FLW 813 "scan swap: $swapped flops to SDFH, [llength $kept] kept off the chains"
+if {[llength $kept] > 0} {
+  set file [open $::env(REPORTS_DIR)/scan_off_chain.rpt w]
+  puts $file "# written by scripts/scan_swap.tcl: flops kept off the scan chains"
+  foreach item [lsort -index 0 $kept] {
+    puts $file [format "%-50s %s" {*}$item]
+  }
+  close $file
+}
 if {[llength $left] > 0} {
   utl::error FLW 814 "[llength $left] flops have no scan twin: [lrange $left 0 9]"
 }

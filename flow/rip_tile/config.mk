@@ -27,3 +27,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export TREE_SDC = $(PROJECT_DIR)/constraints/rip_tile_func.sdc
+# flat timing reads hold inside a placed tile 4 to 6 ps worse than the tile alone
+export HOLD_SLACK_MARGIN = 6

@@ -7,9 +7,10 @@ export DESIGN_NICKNAME = rip_top
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/rip_top_func.sdc
 
-# the hardened tile, as placed
+# the hardened tile, routed
 export TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rip_tile/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rip_tile.lef
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 include $(PROJECT_DIR)/flow/rip_top/synth.mk
 
@@ -23,12 +24,32 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0
 export PDN_TCL = $(PROJECT_DIR)/flow/rip_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/rip_top/bumps.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
+export SCAN_ENABLE_PIN = u_tile0/test_se
+export SCAN_KEEP_TCL = $(PROJECT_DIR)/flow/rip_top/scan_keep.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export SCAN_IN_PORT = test_top_scan_in
+export SCAN_OUT_PORT = test_top_scan_out
+export SCAN_CHAIN_MAX = 320
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/connect.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_rc.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/rip_top/clock_tree.tcl
+export TREE_SDC = $(PROJECT_DIR)/constraints/rip_top_func.sdc
+export HOLD_SLACK_MARGIN = 4
+
+# final report
+# M8 and M9 have no resistance in the platform, which stops the flow's drop analysis, so drop is left to sign-off
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

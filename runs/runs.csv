@@ -1,0 +1,12 @@
+run,level,stage reached,cells,cell area um2,utilization %,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC count,minutes,record,note
+tile-1,rip_tile,detailed placement,19470,2618,,,,,,,10.9,tile_scan_chains.rst,counts from synthesis. 12 chain ports gave chains of 324 and 325 flops
+tile-2,rip_tile,detailed placement,20288,,60.2,-56.7,-2065.8,,,,10.6,tile_place_timing.rst,433 feedthrough endpoints failed without repair after placement
+tile-3,rip_tile,detailed placement,20228,2935,60.2,0.8,0,,,,11.6,tile_place_timing.rst,setup repair after port buffering
+tile-4,rip_tile,detailed placement,20228,2934,60.2,20.8,0,-9.7,0,,8.8,tile_place_timing.rst,placed with the earlier port budgets and timed with the current ones. Hold with ideal clocks. Overflow from a trial global route
+top-1,rip_top,floorplan,20860,2523,,,,,,,4.7,top_floorplan.rst,counts from synthesis with the 8 tiles. MPL-0006 in the macro placer
+top-3,rip_top,detailed placement,27810,,81.1,,,,689,,14.5,top_floorplan.rst,west ports over the whole edge
+top-4,rip_top,detailed placement,27857,,81.1,,,,14,,15.8,top_floorplan.rst,west ports at the bands. Tile views with an unbuffered clock net
+top-5,rip_top,detailed placement,26571,2883,80.9,-44.6,-148.2,-4.7,0,,14.5,top_floorplan.rst,tile views for ideal clocks
+top-6,rip_top,detailed placement,26571,2883,80.9,12.2,0,-4.7,0,,14.0,top_floorplan.rst,setup repair after port buffering
+tile-5,rip_tile,detailed placement,20137,2926,60.0,0.9,0,-9.6,0,,10.8,tile_place_timing.rst,current port budgets from synthesis onwards
+ci-1,rip_tile,detailed placement,20137,2926,60.0,,,,,,17.0,tile_floorplan.rst,make ci from an empty build folder. Checks and both early sign-offs passed
