@@ -272,3 +272,8 @@ clock-skew: check-netlists
 # without parasitics the clocks have no tree to judge
 clock-skew-negative: check-netlists
 	! THREADS=$(CHECK_THREADS) tests/physical/clock_skew.sh $(CHECKS)/skew_negative $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+
+# continuous integration: bench, mutants, flow through placement, early sign-off
+.PHONY: test
+test:
+	scripts/test.sh
