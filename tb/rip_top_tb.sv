@@ -7,8 +7,8 @@ module rip_top_tb;
   import rip_group_model_pkg::*;
   import rip_tb_pkg::*;
 
-  localparam int SCAN_CHAINS = 12;
-  localparam int TOP_CHAINS = 8;
+  localparam int SCAN_CHAINS = 13;
+  localparam int TOP_CHAINS = 6;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int APB_WAIT_LIMIT = 200;
 
@@ -1779,6 +1779,7 @@ module rip_top_tb;
     test_scan_run = 0;
     test_scan_in = 0;
     wir_update_stage = WIR_FUNC;
+    test_mode_tail = 0;
     test_top_scan_in = 0;
     xchg_delta_in = 0;
     wrck_running = 1;
