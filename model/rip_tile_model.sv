@@ -375,6 +375,9 @@ package rip_tile_model_pkg;
                 if (known)
                   congested_values.push_back(min_count > (threshold_values[t] & 63)
                                              && min_count > 2 * candidate_count);
+                else if ((threshold_values[t] & 63) == 63)
+                  // a six-bit count never exceeds 63
+                  congested_values.push_back(0);
                 else begin
                   congested_values.push_back(0);
                   congested_values.push_back(1);

@@ -1630,9 +1630,23 @@ module rip_top_tb;
     apb_write(broadcast_address(5), 0);
     check_tile_registers();
 
-    // nonminimal routes counted
+    // adaptive entries under hot other groups, but a threshold that no count exceeds
     program_routes(0, 16, 30, 1);
     apb_write(ADDRESS_ADAPTIVE, 1);
+    apb_write(ADDRESS_THRESHOLD, 63);
+    others.hot_ports = '{0, 1, 2, 3, 4, 5};
+    others.hot_percent = 90;
+    others.arrival_percent = 5;
+    others.departure_percent = 4;
+    foreach (links[t])
+      links[t].corrupt_percent = 0;
+    destinations(0, 16);
+    traffic(1, 100, 1, 4);
+    wait_cycles(300);
+    drain();
+    check_tile_registers();
+
+    // nonminimal routes counted
     apb_write(ADDRESS_THRESHOLD, 2);
     others.hot_ports = '{30, 31, 32, 33, 34, 35};
     others.hot_percent = 90;
