@@ -64,8 +64,9 @@ flow run that covers it.
      - critical
      - Two retiming flops per chain. Tiles of phases 1 to 3 take the second
        one when STAGGER is set.
-     - ``shift`` on RTL; chain flush through every chain of every tile on the
-       final netlist with STAGGER set and clear (flow, not yet run)
+     - ``shift`` on RTL; ``make scan-check``: flush through every chain of
+       all eight tiles with STAGGER set and clear, run on the placed netlist
+       (passes), not yet on the final one
    * - 7
      - The clk copies of the instruction and the scan enable register sit on
        a phase-0 chain. The first shift loads scan data into them, a zero
@@ -73,8 +74,8 @@ flow run that covers it.
      - major
      - Every clock control flop, the WIR and every stage of the instruction
        and update synchronizers are kept off the chains.
-     - chain flush on the final netlist with all-zero and all-one patterns
-       (flow, not yet run)
+     - ``make scan-check`` with all-zero and all-one patterns, run on the
+       placed netlist (tile chains pass), not yet on the final one
    * - 8
      - A bit error moves a body flit to a full VC, or turns it into a head. The
        flit overruns the VC, or a phantom head takes over the open packet, and
@@ -107,21 +108,23 @@ flow run that covers it.
      - major
      - Only the tile's own event is registered. ``ev_in`` passes through
        buffers.
-     - ``workload`` latency figure; placed timing of the event feedthrough
-       across four tiles (top placement)
+     - ``workload`` latency figure; placed timing of the top with the event
+       feedthrough across four tiles (run top-6, setup met)
    * - 12
      - 768 exchange pins over 80 um send about 306 wires into a south band of
        about 286 tracks below the tiles next to the centre.
      - major
      - Centre region widened to about 64 um, so every exchange pin lies
        below it.
-     - top global routing overflow and congestion map (not yet run)
+     - trial global route of the placed top (runs top-3 to top-6, no
+       overflow in the last two)
    * - 13
      - The APB bus (87 wires) runs 250 um in a 2.7 um north band of about 74
        usable tracks, whose M2 also serves the link port buffers.
      - major
      - North band of 5.4 um.
-     - top global routing overflow and congestion map (not yet run)
+     - trial global route of the placed top (runs top-3 to top-6, no
+       overflow in the last two)
    * - 14
      - The scan ports are timed against an internal one-in-four gate of
        ``clk``. No port shows that phase, so in one alignment of four the
@@ -135,16 +138,17 @@ flow run that covers it.
      - major
      - In shift and capture they are clocked from the top's gated clock
        through ``rip_clock_mux``.
-     - chain flush through every top chain on the final netlist (not yet
-       run); shift timing of the muxed clock
+     - ``make scan-check`` through every top chain (fails until the top
+       chains are stitched); shift timing of the muxed clock
    * - 16
      - With STAGGER clear every tile rides phase 0, so the retiming flop to
        tile paths become same-edge paths with up to 100 ps of skew, and only
        the staggered mode is timed.
      - minor
      - A second shift mode, shift_aligned, is timed and repaired.
-     - hold at FF in shift and shift_aligned (constraints exist; routed
-       timing not yet run)
+     - ``make flat-timing`` at FF in shift and shift_aligned (on placed
+       netlists before hold repair it shows -5.8 ps on the retiming flops;
+       routed timing not yet run)
    * - 17
      - All four VCs of a tile request free outputs. An allocator with one
        arbiter per output answers four readies, but the tile has one flit
