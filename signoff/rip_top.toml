@@ -1,4 +1,5 @@
-include = "signoff/rip_top.limits.toml"
+# the feed points under the bumps are written by the power grid step
+include = ["signoff/rip_top.limits.toml", "flow/rip_top/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -157,11 +158,3 @@ reason = "these read data bits are zero in ID and lie above every other register
 what = "unread_input"
 names = ["apb_pwdata"]
 reason = "tile registers are 16 bits wide and no top register uses the upper half, so write data bits 31 to 16 are ignored"
-
-# bump centres of the 45 um checkerboard on the 562.14 x 95.58 um die, until the
-# feed points that the power grid step writes are taken in
-[power]
-sources.VDD = [["M9", 33.57, 25.29], ["M9", 123.57, 25.29], ["M9", 213.57, 25.29], ["M9", 303.57, 25.29], ["M9", 393.57, 25.29], ["M9", 483.57, 25.29],
-               ["M9", 78.57, 70.29], ["M9", 168.57, 70.29], ["M9", 258.57, 70.29], ["M9", 348.57, 70.29], ["M9", 438.57, 70.29], ["M9", 528.57, 70.29]]
-sources.VSS = [["M9", 78.57, 25.29], ["M9", 168.57, 25.29], ["M9", 258.57, 25.29], ["M9", 348.57, 25.29], ["M9", 438.57, 25.29], ["M9", 528.57, 25.29],
-               ["M9", 33.57, 70.29], ["M9", 123.57, 70.29], ["M9", 213.57, 70.29], ["M9", 303.57, 70.29], ["M9", 393.57, 70.29], ["M9", 483.57, 70.29]]
