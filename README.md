@@ -34,7 +34,7 @@ otherwise. Nothing is signed off yet.
 | channels | at most 10 um | 1.62 um between tiles, centre region 64.28 um | top-6 |
 | scan chains | balanced, at most 320 | 13 tile chains of 299 or 300 flops | tile-5 |
 | SLVT share | at most 32% of cells | 21.6% in the placed tile | tile-5 |
-| mutants | 85% and 70% | 26 of 30, 18 of 20 | sign-off `mutants` at the top |
+| mutants | 85% and 70% | top 26 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off `mutants` at each level |
 | coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off `coverage` at the top |
 | hold, skew, IR drop, DRC, LVS | see the requirements | not measured yet (no routed database) | |
 
@@ -59,8 +59,14 @@ Open:
 * Four mutants survive at the top: an inverted route-entry clock (a read and a
   write of one entry in one cycle may return either value), the APB clock mux
   stuck in test mode, the APB time-out counter (never reached while every tile
-  answers) and a clock gate's test-enable pin. The last two are visible only
-  on a netlist with scan chains.
+  answers) and a clock gate's test-enable pin. The clock mux and the test
+  enable are visible only on a netlist with scan chains. Two control mutants
+  survive there as well: the APB command-address load and bit 14 of an error
+  counter (16,384 events). The one tile survivor (the congestion term stuck at
+  1) is caught by the routes run since it holds every head minimal with a
+  threshold that no count exceeds.
+* The bench's own runs took 22 s of simulation in the tile's sign-off run, but
+  up to 58 s on a loaded machine, against a budget of 40 s.
 
 ## Using it
 
