@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $enable_net
     [$inst findITerm SI] connect $enable_net
     incr swapped
-  } elseif {[$master isSequential] && ![string match ICG* $name] && ![string match SDFH* $name]} {
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* $name] && ![string match SDFH* $name]} {
     lappend left "[$inst getName] ($name)"
   }
 }

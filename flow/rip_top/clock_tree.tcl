@@ -76,7 +76,7 @@ proc delay_branch {gate target measure} {
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set stem "clock_delay_[string map {. _ [ _ ] _ \\ {}} $gate]"
   set added 0
-  while {[{*}$measure] < $target - 6.0 && $added < 16} {
+  while {[{*}$measure] < $target - 6.0 && $added < 24} {
     set net [[[$block findInst $gate] findITerm GCLK] getNet]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_SL -location $location \
       -buffer_name ${stem}_$added
