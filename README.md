@@ -25,18 +25,19 @@ otherwise. Nothing is signed off yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 0.909 ns at SS | tile placed +0.9 ps WNS, TNS 0; top placed +12.2 ps | tile-5, top-6 |
+| core clock | 0.909 ns at SS | tile placed +0.9 ps WNS, TNS 0, and +0.5 ps at global route after the clock tree; top placed +12.2 ps | tile-5, tile-6, top-6 |
+| hold | 8 ps uncertainty, at FF too | tile +6.0 ps at FF at global route (placement parasitics), 2,290 hold buffers, 5.2% of cell area | tile-6 |
 | port throughput | 140.8 Gb/s per port | 140.8 Gb/s (worst port) | bench `+test=workload` |
 | event latency | at most 8 cycles | 8 (5 inside the group) | bench `+test=workload` |
 | tile cells | about 21,000 | 19,365 after synthesis, 20,137 placed (depth 128) | tile-5 |
 | top cells | about 15,000 of its own | 20,852 after synthesis, 26,571 placed with taps and port buffers | top-1, top-6 |
-| tile utilization | 56% | 60.0% (open) | tile-5 |
+| tile utilization | 56% | 60.0% placed, 67.1% after the clock tree and hold repair (open) | tile-5, tile-6 |
 | channels | at most 10 um | 1.62 um between tiles, centre region 64.28 um | top-6 |
 | scan chains | balanced, at most 320 | 13 tile chains of 299 or 300 flops | tile-5 |
 | SLVT share | at most 32% of cells | 21.6% in the placed tile | tile-5 |
 | mutants | 85% and 70% | top 26 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off `mutants` at each level |
 | coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off `coverage` at the top |
-| hold, skew, IR drop, DRC, LVS | see the requirements | not measured yet (no routed database) | |
+| skew, IR drop, DRC, LVS | see the requirements | not measured yet (no routed database); tile clock spread 35 ps at SS within the tile | tile-6 |
 
 ## What is closed and what is open
 
@@ -49,10 +50,14 @@ through placement with scan flops, clock gates and chains in the tile.
 
 Open:
 
-* Tile utilization is 60% against the 56% target. The scan flops added six
-  points after the outline was fixed. Holding 56% needs a tile about 64.8 um
-  wide (or 89 um tall), which moves the block outline.
-* Clock trees, routing, GDS, and whole sign-off runs of both levels.
+* Tile utilization is 60% placed and 67% after the clock tree and hold
+  repair, against the 56% target. The scan flops added six points after the
+  outline was fixed, and hold buffers on the shift paths most of the rest.
+  Holding 56% needs a wider tile, which moves the block outline.
+* Clock trees, routing, GDS, and whole sign-off runs of both levels. The
+  tile has a clock tree and a clean global route (run tile-6); its detailed
+  route had 1,149 violations left after three passes when these figures were
+  committed. The top has not been taken past placement.
 * The own scripts for scan shift on the final netlist, flat timing, skew, hold
   buffer area and the four-state reset check have been run on placed
   databases only, if at all.
