@@ -20,7 +20,8 @@ bands.
 ## Targets and results
 
 Figures come from the runs named in the last column (see `runs/runs.csv` and
-the records in `runs/`), made at commit `eeca858` unless the run record says
+the records in `runs/`), made at commit `eeca858`, the clock tree and global
+route of run tile-6 at `8194c37`, unless the run record says
 otherwise. Nothing is signed off yet.
 
 | target | requirement | measured | run |
