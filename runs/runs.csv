@@ -10,5 +10,5 @@ top-5,rip_top,detailed placement,26571,2883,80.9,-44.6,-148.2,-4.7,0,,14.5,top_f
 top-6,rip_top,detailed placement,26571,2883,80.9,12.2,0,-4.7,0,,14.0,top_floorplan.rst,setup repair after port buffering
 tile-5,rip_tile,detailed placement,20137,2926,60.0,0.9,0,-9.6,0,,10.8,tile_place_timing.rst,current port budgets from synthesis onwards
 ci-1,rip_tile,detailed placement,20137,2926,60.0,,,,,,17.0,tile_floorplan.rst,make ci from an empty build folder. Checks and both early sign-offs passed
-tile-6,rip_tile,global route,,3273,67.1,0.5,0,6.0,0,1149,,tile_route.rst,clock tree with 2201 hold buffers (5.2% of cell area). Hold at FF. DRC count is the detailed router's after its third pass; the route was still running
+tile-6,rip_tile,global route,,3273,67.1,0.5,0,6.0,0,70,,tile_route.rst,clock tree with 2201 hold buffers (5.2% of cell area). Hold at FF. DRC count is the detailed router's after its fourth pass; the route was still running
 ci-2,both,detailed placement,,,,,,,,,25,ci-2.rst,.ci/run from a clean clone with an empty HOME: 3 passed and 0 failed

@@ -52,7 +52,8 @@ The one setup miss was the enable of the output register's clock gate
 misses were shift paths, where a flop's QN drives the next flop's SI
 directly and the tree puts the two up to 35 ps apart (worst -62.2 ps,
 ``u_control.reset_age[3]/SI``). The hold buffers added 5.2% to the cell
-area.
+area. After global route the tile holds 2,290 of them, 166.9 um2 or 5.1% of
+the cell area, within the 8% that the specification allows.
 
 Global route
 ------------
@@ -80,17 +81,36 @@ endpoint, the worst hold slack at FF +6.0 ps, and the cell area 3,272.7 um2
 Detailed route
 --------------
 
-The detailed route of this database was still running when these figures
-were committed, so no routed tile, GDS or sign-off run exists yet. Its
-violation count fell over the first three passes, each taking 10 to 37
-minutes on a loaded machine:
+Detailed routing (M2 to M6, with M1 for pin access) was still running when
+work on this run stopped, so no routed tile, GDS, tile views or sign-off run
+exists yet. The violation count fell over the first four passes. The first
+three took 25, 40 and 34 minutes on a machine shared with other jobs (about
+7.5 of the 8 threads busy), and the fourth 23:
 
 ::
 
    [INFO DRT-0199]   Number of violations = 8691.
    [INFO DRT-0199]   Number of violations = 1360.
    [INFO DRT-0199]   Number of violations = 1149.
+   [INFO DRT-0199]   Number of violations = 70.
+
+After the first pass most markers were end-of-line keep-out and shorts on
+M2 (2,505 and 732) and spacing on M3 (715). After the third, 354 M2
+end-of-line keep-out and 249 M3 spacing markers were left. The fifth pass
+had 36 left at 40% of the tile.
 
 Note that the utilization after the tree and hold repair (67.1% of the core)
 is eleven points over the 56% target, and the 2,290 hold buffers are mostly
-on the scan shift paths.
+on the scan shift paths. Global routing used M2 to M4 at about half and M5
+at 16%. A lower placement density or larger layer adjustments on M2 and M3
+would likely shorten detailed routing, but neither was tried.
+
+Not run
+-------
+
+Fill, the final report, GDS, the tile's timing views and ``signoff run``
+were not reached. The routed database will be
+``5_route.odb`` in the tile's results folder once the router ends. The tile
+placement in that folder was rebuilt at 08:22 for run tile-5, after this
+clock tree was built from the tile-4 placement, so ``make tile-final`` will
+start again from the clock tree.
