@@ -57,7 +57,7 @@ Open:
   Holding 56% needs a wider tile, which moves the block outline.
 * Clock trees, routing, GDS, and whole sign-off runs of both levels. The
   tile has a clock tree and a clean global route (run tile-6); its detailed
-  route had 1,149 violations left after three passes when these figures were
+  route had 70 violations left after four passes when these figures were
   committed. The top has not been taken past placement.
 * The own scripts for scan shift on the final netlist, flat timing, skew, hold
   buffer area and the four-state reset check have been run on placed
