@@ -126,7 +126,7 @@ $(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/clock_rc.tcl flow/post_cts.tcl
 
 tile-grt: $(TILE)/5_1_grt.odb
 
-$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb
+$(TILE)/5_1_grt.odb: $(TILE)/4_cts.odb flow/route_layers.tcl
 	$(TILE_FLOW) do-grt
 
 tile-route: $(TILE)/5_route.odb

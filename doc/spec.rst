@@ -254,20 +254,24 @@ well.
 Floorplan
 ---------
 
-The block is a strip of about 562 um x 95 um, squeezed between the PCS row
+The block is a strip of 598.9 um x 95.6 um (6.3:1), squeezed between the PCS row
 on the north edge and the crossbar on the south edge. The eight tiles stand in
 one row, u_tile0 to u_tile3 as built from the west edge to the centre and
 u_tile4 to u_tile7 mirrored (MY) from the centre to the east edge. The top's
 own logic fills a centre region of full height. Rows of top cells run along
 the north and south edges for the port buffers and spines.
+The end tiles' outer bus inputs are tied off outside the tiles, so each end
+of the row keeps a 3.24 um margin for the tie cells and their wires. With a
+1.08 um margin at the east end the tie nets of u_tile7 overflowed global
+routing (run top-7).
 
 .. table:: Floorplan sizes
 
    ================ =================== =====================================================
    item             size                derivation
    ================ =================== =====================================================
-   tile             60.48 x 83.16 um    21,000 cells at 56% utilization; 1,120 sites by
-                    (5,029 um2)         308 rows
+   tile             64.80 x 83.16 um    placed cells at 56% of the core; 1,200 sites by
+                    (5,389 um2)         308 rows
    north band       5.4 um (20 rows)    link port buffers and the APB bus, 87 wires over
                                         250 um on the horizontal layers
    south band       6.5 um (24 rows)    crossbar and exchange port buffers, the clock,
@@ -275,23 +279,26 @@ the north and south edges for the port buffers and spines.
    block height     95 um               5.4 + 83.16 + 6.5, rounded to rows
    channels         about 1.6 um        abutting bundle pins need only jumpers
    centre region    about 64 um         every exchange pin lies below it
-   block width      about 562 um        8 x 60.48 + 64 + channels
+   block width      598.9 um            8 x 64.80 + 64.26 + channels, 3.24 um margins
    ================ =================== =====================================================
 
-The tile's height follows from the strip. Its width then follows from its area:
-21,000 cells of about 0.134 um2 on average (flops about a fifth of the cells
-and half of the area) fill 2,816 um2, which is 56% of 5,029 um2. The
-utilization leaves room for the scan flops (wider than plain flops), the clock
-tree, hold buffers and timing repair, which added 8 to 24% of cell area on
-comparable ASAP7 blocks.
+The tile's height follows from the strip. Its width then follows from its area.
+The first outline was sized from the estimate: 21,000 cells of about
+0.134 um2 on average (flops about a fifth of the cells and half of the area)
+fill 2,816 um2, which is 56% of a 60.48 um wide tile. Scan flops, port
+buffers and taps brought the placed cell area to 2,926 um2 (run tile-5), 60%
+of that core, so the tile was widened to 64.80 um. There the placed cells
+fill 2,927 um2 of the 5,230 um2 core, which is 56% (run tile-7). The clock
+tree, hold buffers and timing repair add about six points after placement,
+and the detailed router needs that room on M2 and M3.
 
 .. table:: Pin densities
 
    ================================= ======= ============ ===========================
    edge                              pins    length       density
    ================================= ======= ============ ===========================
-   tile north (link)                 170     60.48 um     2.8 per um
-   tile south (crossbar, clock,      about   60.48 um     3.6 per um
+   tile north (link)                 170     64.80 um     2.6 per um
+   tile south (crossbar, clock,      about   64.80 um     3.3 per um
    reset, test)                      215
    tile centre side (cnt_in, cfg_in, 497     83.16 um     6.0 per um on M4 and M6
    ev_out, rd_out)

@@ -10,8 +10,8 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/rip_tile_func.sdc
 include $(PROJECT_DIR)/flow/rip_tile/synth.mk
 
 # floorplan
-export DIE_AREA = 0 0 60.48 83.16
-export CORE_AREA = 0.54 0.54 59.94 82.62
+export DIE_AREA = 0 0 64.80 83.16
+export CORE_AREA = 0.54 0.54 64.26 82.62
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rip_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/rip_tile/pdn.tcl
@@ -35,3 +35,6 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TREE_SDC = $(PROJECT_DIR)/constraints/rip_tile_func.sdc
 # flat timing reads hold inside a placed tile 4 to 6 ps worse than the tile alone
 export HOLD_SLACK_MARGIN = 6
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl

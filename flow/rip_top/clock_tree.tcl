@@ -2,6 +2,29 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
+# The builder balances the clock control registers with the deepest gated branch, about
+# 400 ps after the clock gates whose enables they drive. Each enable register is clocked
+# from its own gate's clock net instead, so that enable and gate see the same edge.
+set block [ord::get_db_block]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set gate [$block findInst "u_clkctl.pair\\\[$pair\\\].u_gate.u_icg"]
+  set gate_net [[$gate findITerm CLK] getNet]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string first "u_clkctl.gate_enable\[$pair\]" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 1} {
+    utl::error FLW 855 "gate_enable\[$pair\] matches [llength $registers] registers"
+  }
+  set clock_pin [[lindex $registers 0] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $gate_net
+  utl::info FLW 856 "[[lindex $registers 0] getName] clocked from [$gate_net getName]"
+}
+estimate_parasitics -placement
+
 # tile insertion delay from its slow view, midway between the shortest and longest tree path
 set file [open $::env(TILE_VIEWS)/rip_tile_slow.lib]
 set text [read $file]
@@ -14,30 +37,25 @@ foreach kind {min max} {
 }
 set ::tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
-# clock arrival at SS at one pin, midway between early and late
+# late clock arrival at one pin in ps; with both corners loaded the latest is the slow corner's
 proc pin_latency {pin} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-      if {[lindex $key 0] eq "clk" && [lindex $key 1] eq "slow"} {
-        lappend times $time
-      }
-    }
-  }
-  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# mean latency at SS of the top's registers behind its gate
+# mean late arrival of the top's own registers, clock control left out
 proc top_latency {} {
   set total 0.0
   set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    if {[string match u_clkctl.* [get_full_name [$pin instance]]]} {
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_clkctl.* $name] || [string match u_tile* $name]} {
       continue
     }
-    set total [expr {$total + [dict get $corners slow] * 1e12}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set total [expr {$total + $arrival}]
     incr count
   }
   return [expr {$total / $count}]
@@ -53,11 +71,6 @@ proc top_estimate {} {
 
 proc tile_latency {tile} {
   return [expr {[pin_latency u_tile$tile/clk] + $::tile_insertion}]
-}
-
-# tile i rides the gate of pair min(i, 7 - i)
-proc pair_latency {pair} {
-  return [expr {max([tile_latency $pair], [tile_latency [expr {7 - $pair}]])}]
 }
 
 proc report_branches {title} {
@@ -93,21 +106,36 @@ proc delay_branch {gate target measure} {
   return $added
 }
 
+# buffers in front of one tile's clock pin, one at a time, until it is within 6 ps of the target
+# The two tiles of a pair sit at opposite ends of the row under one gate, so each tile is delayed alone.
+proc delay_tile {tile target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin [[$block findInst u_tile$tile] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 1.0}]]
+  set added 0
+  while {[tile_latency $tile] < $::target - 6.0 && $added < 24} {
+    insert_buffer -load_pins [get_pins u_tile$tile/clk] -buffer_cell BUFx4_ASAP7_75t_SL -location $location \
+      -buffer_name clock_delay_tile${tile}_$added -net_name clock_delay_tile${tile}_net_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
+}
+
 utl::info FLW 851 "tile insertion delay at SS [format %.1f $::tile_insertion] ps"
 report_branches "tree"
 
 # every branch is brought to the latest one
-set gates {u_clkctl.u_gate_top.u_icg top_estimate}
-for {set pair 0} {$pair < 4} {incr pair} {
-  lappend gates "u_clkctl.pair\\\[$pair\\\].u_gate.u_icg" [list pair_latency $pair]
+set ::target [top_estimate]
+for {set tile 0} {$tile < 8} {incr tile} {
+  set ::target [expr {max($::target, [tile_latency $tile])}]
 }
-set target 0.0
-foreach {gate measure} $gates {
-  set target [expr {max($target, [{*}$measure])}]
-}
-foreach {gate measure} $gates {
-  set added [delay_branch $gate $target $measure]
-  utl::info FLW 853 "$gate: $added delay buffers"
+set added [delay_branch u_clkctl.u_gate_top.u_icg $::target top_estimate]
+utl::info FLW 853 "top registers: $added delay buffers"
+for {set tile 0} {$tile < 8} {incr tile} {
+  utl::info FLW 854 "u_tile$tile: [delay_tile $tile $::target] delay buffers"
 }
 report_branches "balanced"
 

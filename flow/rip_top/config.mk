@@ -15,8 +15,8 @@ export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 include $(PROJECT_DIR)/flow/rip_top/synth.mk
 
 # floorplan
-export DIE_AREA = 0 0 562.14 95.58
-export CORE_AREA = 0.54 0.27 561.6 95.31
+export DIE_AREA = 0 0 598.86 95.58
+export CORE_AREA = 0.54 0.27 598.32 95.31
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rip_top/floorplan.tcl
 # the tiles are placed by the floorplan script, so the macro placer only keeps them
 export MACRO_PLACE_HALO = 0 0

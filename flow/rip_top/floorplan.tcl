@@ -95,7 +95,6 @@ proc place_on_two_layers {names edge first second axis low high} {
 }
 
 # tiles
-set tile_width 60.48
 set channel 1.62
 set centre 64.26
 set west_margin 3.24
@@ -111,6 +110,7 @@ if {[llength $tiles] != 8} {
   utl::error FLW 832 "expected eight rip_tile instances, found [llength $tiles]"
 }
 set tiles [lsort -integer -index 0 $tiles]
+set tile_width [um [[[lindex [lindex $tiles 0] 1] getMaster] getWidth]]
 foreach tile $tiles {
   lassign $tile index inst
   if {$index < 4} {
