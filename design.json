@@ -81,7 +81,8 @@
       "+test=crc",
       "+test=counters",
       "+test=routes",
-      "+test=stall"
+      "+test=stall",
+      "+test=long_counts"
     ],
     "timescale": "1ns/1ps"
   },

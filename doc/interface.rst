@@ -127,7 +127,8 @@ external delay against the ``clk`` edge that opens phase 0, and the functional
 ports keep their budgets against that edge. ``test_scan_run`` changes only
 with the scan data at that edge, three core cycles before it is sampled. In
 the test modes the APB registers run on the gated core clock, so the tester
-holds the APB inputs steady and does not strobe the APB outputs. In func and
+holds the APB inputs steady and does not strobe the APB outputs. No APB
+transfer may be in progress when a test instruction is loaded. In func and
 capture the scan ports carry no data and are timed with 450 ps.
 
 
@@ -344,7 +345,9 @@ define read as zero and ignore writes. A transfer to an address that is not
 listed, a read of the broadcast space, a transfer with ``apb_paddr[1:0]`` not
 zero, and any transfer while the core is in reset end with
 ``apb_pslverr`` high and have no effect. So does a tile read that is not
-answered within seven ``clk`` cycles. A write to a read-only register
+answered within seven ``clk`` cycles. Every tile answers its reads, also at
+the edges of ``rst_n``, so this time-out guards against a fault and is not
+reached in operation. A write to a read-only register
 completes without error and has no effect. Every transfer is carried into the
 ``clk`` domain and back, and takes four wait states at 100 MHz.
 
@@ -514,6 +517,10 @@ the clock control, the WIR and bypass register, and every stage of the
 synchronizers that carry the instruction and ``test_updatewr`` into ``clk``
 are on no chain, and neither are the first stages of the other synchronizers
 and the scan retiming flops.
+
+Shifting replaces the state of every register on a chain, the APB interface
+included. After SHIFT the block is therefore taken back into functional use
+with the power-up sequence of ``cnt_rst_n``, ``rst_n`` and ``apb_rst_n``.
 
 
 Tile ports (rip_tile)

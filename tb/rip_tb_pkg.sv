@@ -28,13 +28,22 @@ package rip_tb_pkg;
     return flit;
   endfunction
 
+  // the bit is drawn apart from the flip, because Verilator draws a random
+  // index twice in a compound assignment and then misses half the flips
   function automatic flit_t corrupt(flit_t flit, int kind);
+    int position;
     case (kind)
-      CORRUPT_DATA: flit.data[$urandom_range(127)] ^= 1'b1;
+      CORRUPT_DATA: begin
+        position = $urandom_range(127);
+        flit.data[position] ^= 1'b1;
+      end
       CORRUPT_VC:   flit.vc ^= 2'($urandom_range(3, 1));
       CORRUPT_HEAD: flit.head ^= 1'b1;
       CORRUPT_TAIL: flit.tail ^= 1'b1;
-      CORRUPT_CRC:  flit.crc[$urandom_range(31)] ^= 1'b1;
+      CORRUPT_CRC: begin
+        position = $urandom_range(31);
+        flit.crc[position] ^= 1'b1;
+      end
       CORRUPT_VC_LOW: flit.vc ^= 2'b01;
       default: ;
     endcase

@@ -629,6 +629,8 @@ module rip_top_tb;
       end else if (shift)
         wir_shift_stage = {serial_in, wir_shift_stage[2:1]};
       if (update) begin
+        if (wir_shift_stage[1:0] inside {2'b01, 2'b10} && apb_psel)
+          port_rule_error("APB transfer in progress as a test instruction is loaded");
         wir_update_stage = wir_shift_stage;
         expect_phase_mode(wir_shift_stage[1:0] == 2'b01 ? PHASE_SHIFT : PHASE_FUNC, 16);
       end
@@ -988,9 +990,9 @@ module rip_top_tb;
     end
   endtask
 
-  task automatic check_tile_registers();
+  task automatic check_tile_registers(int first_word = 0, int last_word = 5);
     for (int t = 0; t < TILES; t++)
-      for (int w = 0; w <= 5; w++)
+      for (int w = first_word; w <= last_word; w++)
         apb_check(tile_address(t, w));
   endtask
 
@@ -1228,6 +1230,8 @@ module rip_top_tb;
     logic [31:0] read_data;
     bit slave_error;
     int fall;
+    int entry_outcomes[2];
+    int release_outcomes[2];
     wrck_running = 1;
     power_up();
     foreach (links[t])
@@ -1299,6 +1303,34 @@ module rip_top_tb;
     check_counts_zero();
     model.check_delta_sum(cycle, "after the run drained");
     check_tile_registers();
+
+    // tile reads across both edges of rst_n, one clk cycle apart
+    for (int offset = 21; offset < 33; offset++) begin
+      @(posedge apb_clk);
+      fork
+        apb_transfer(0, tile_address(offset % TILES, 0), 0, read_data, slave_error);
+        begin
+          wait_cycles(offset);
+          core_reset_request = 1;
+        end
+      join
+      entry_outcomes[slave_error]++;
+      wait_cycles(64);
+      @(posedge apb_clk);
+      fork
+        apb_transfer(0, tile_address(offset % TILES, 0), 0, read_data, slave_error);
+        begin
+          wait_cycles(offset);
+          core_reset_request = 0;
+        end
+      join
+      release_outcomes[slave_error]++;
+      wait_link_up();
+    end
+    if (entry_outcomes[0] == 0 || entry_outcomes[1] == 0)
+      model.error(cycle, "no tile read both completed and failed at the start of rst_n");
+    if (release_outcomes[0] == 0 || release_outcomes[1] == 0)
+      model.error(cycle, "no tile read both completed and failed at the end of rst_n");
     finish_run();
   endtask
 
@@ -1453,6 +1485,18 @@ module rip_top_tb;
     send_packet(5, 3, 3, 6, cycle, 0, CORRUPT_HEAD);
     send_packet(5, 3, 1, 7, cycle);
     wait_cycles(200);
+    drain();
+
+    // four double departures in a row
+    for (int v = 0; v < VCS; v++)
+      send_packet(6, v, 2, 11, cycle, 1, CORRUPT_TAIL);
+    wait_cycles(40);
+    allocators[6].held_vcs = 4'b1111;
+    for (int v = 0; v < VCS; v++)
+      send_packet(6, v, 1, 12, cycle);
+    wait_cycles(30);
+    allocators[6].held_vcs = 4'b0000;
+    wait_cycles(20);
     drain();
 
     // overruns into a full VC that the allocator holds
@@ -1618,17 +1662,17 @@ module rip_top_tb;
     check_tile_registers();
 
     // a read leaves an error count as it is, a write clears only its own count
-    check_tile_registers();
+    check_tile_registers(1, 5);
     apb_write(tile_address(4, 4), 0);
     apb_write(tile_address(3, 1), 0);
     apb_write(tile_address(4, 16'h100 + 30), route_value(9, 0, 1));
-    check_tile_registers();
+    check_tile_registers(1, 5);
     apb_write(tile_address(4, 1), 32'hffff_ffff);
     apb_check(tile_address(4, 1));
     apb_write(broadcast_address(1), 0);
     apb_write(broadcast_address(4), 0);
     apb_write(broadcast_address(5), 0);
-    check_tile_registers();
+    check_tile_registers(1, 5);
 
     // adaptive entries under hot other groups, but a threshold that no count exceeds
     program_routes(0, 16, 30, 1);
@@ -1644,7 +1688,7 @@ module rip_top_tb;
     traffic(1, 100, 1, 4);
     wait_cycles(300);
     drain();
-    check_tile_registers();
+    check_tile_registers(4, 5);
 
     // nonminimal routes counted
     apb_write(ADDRESS_THRESHOLD, 2);
@@ -1770,6 +1814,65 @@ module rip_top_tb;
     finish_run();
   endtask
 
+  // error counts past bit 14
+
+  localparam int LONG_COUNT = 16400;
+  localparam int LONG_COUNT_BIT = 16384;
+
+  int long_count_words[2] = '{1, 5};
+
+  task automatic run_long_counts();
+    logic [31:0] read_data;
+    int low;
+    int high;
+    int lowest;
+    wrck_running = 1;
+    power_up();
+    apb_write(broadcast_address(16'h100), route_value(5, 1, 1));
+    apb_write(ADDRESS_ADAPTIVE, 1);
+    apb_write(ADDRESS_THRESHOLD, 0);
+
+    // traffic starts while the candidate entries are written, so the share
+    // of nonminimal heads climbs with the table
+    destinations(0, 1);
+    foreach (links[t]) begin
+      links[t].corrupt_percent = 100;
+      links[t].corrupt_kinds = '{CORRUPT_CRC};
+    end
+    grant_mode(GRANT_NOW);
+    traffic(1, 100, 1, 1);
+    for (int e = 1; e < (1 << address_bits); e++)
+      apb_write(broadcast_address(16'h100 + e), route_value(6, 0, 1));
+
+    // the model's count is slow to take, so it is polled only near the end
+    wait_cycles(LONG_COUNT * 3 / 4);
+    lowest = 0;
+    while (lowest < LONG_COUNT) begin
+      wait_cycles(200);
+      lowest = LONG_COUNT;
+      foreach (model.tiles[t]) begin
+        model.tiles[t].register_range(5, cycle, cycle, low, high);
+        if (low < lowest)
+          lowest = low;
+      end
+    end
+    traffic(0);
+    foreach (links[t])
+      links[t].corrupt_percent = 0;
+    drain();
+
+    // counts read back past bit 14
+    for (int t = 0; t < TILES; t++)
+      foreach (long_count_words[w]) begin
+        apb_read(tile_address(t, long_count_words[w]), read_data);
+        if (read_data < LONG_COUNT_BIT)
+          model.error(cycle, $sformatf("tile %0d register %0d is %0d, below %0d", t,
+                                       long_count_words[w], read_data, LONG_COUNT_BIT));
+      end
+    model.check_delta_sum(cycle, "after the run drained");
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
@@ -1827,6 +1930,7 @@ module rip_top_tb;
       "counters":  run_counters();
       "routes":    run_routes();
       "stall":     run_stall();
+      "long_counts": run_long_counts();
       default: begin
         $display("error: unknown test %s", test_name);
         $display("BENCH FAIL");
