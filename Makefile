@@ -42,7 +42,7 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb flow/rip_tile/config.mk flow/rip_ti
 
 tile-place: $(TILE)/3_place.odb
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_repair.tcl flow/connect.tcl
+$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_repair.tcl flow/feedthrough.tcl flow/connect.tcl
 	$(TILE_FLOW) do-place
 
 tile-views: $(TILE_VIEWS)
@@ -79,7 +79,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_2_yosys.v $(TILE_VIEWS) flow/rip_top/config.mk 
 
 top-place: $(TOP)/3_place.odb
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_repair.tcl flow/connect.tcl
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_repair.tcl flow/feedthrough.tcl flow/connect.tcl
 	$(TOP_FLOW) do-place
 
 top-timing: $(TOP)/3_place.odb

@@ -31,6 +31,8 @@ for instance in top.each_inst():
     name = instance.property("name")
     if name is None or instance.bbox().empty():
         continue
+    if instance.cell.name.startswith(("FILLER", "DECAP")):
+        continue
     match = re.match(r"(u_[A-Za-z0-9_]+)\.", name)
     if instance.cell.name == "rip_tile":
         unit = "tile"
@@ -42,6 +44,10 @@ for instance in top.each_inst():
         unit = "taps"
     elif instance.cell.name.startswith("TIE"):
         unit = "ties"
+    elif re.match(r"(clkbuf|clkload|delaybuf|clock_delay)", name):
+        unit = "clock tree"
+    elif name.startswith("hold"):
+        unit = "hold buffers"
     else:
         unit = "other"
     if unit not in units:

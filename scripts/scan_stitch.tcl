@@ -109,22 +109,18 @@ for {set c 0} {$c < $chains} {incr c} {
     set previous [output_net $inst]
   }
 
-  # the chain output takes over its port from the tie that held it low
+  # the chain output takes over its port from the tie that held it low, through a port buffer
   set port [lindex [lindex $scan_out $c] 1]
   set old_net [$port getNet]
   $port disconnect
-  if {[llength [$previous getBTerms]] == 0} {
-    $port connect $previous
-  } else {
-    set net [odb::dbNet_create $block "scan_out_$c"]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$c"]
-    lassign [location [lindex $order end]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $port connect $net
-  }
+  set net [odb::dbNet_create $block "scan_out_$c"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$c"]
+  lassign [location [lindex $order end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $port connect $net
   if {$old_net ne "NULL"} {
     sweep $old_net
   }

@@ -242,6 +242,7 @@ package rip_tb_pkg;
     function new();
       mode = GRANT_NOW;
       grant_percent = 50;
+      held_vcs = '0;
       busy_port = -1;
       noise = 1;
     endfunction

@@ -35,6 +35,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TREE_SDC = $(PROJECT_DIR)/constraints/rip_tile_func.sdc
 # flat timing reads hold inside a placed tile 4 to 6 ps worse than the tile alone
 export HOLD_SLACK_MARGIN = 6
+# setup fell by 5 ps from global to detailed route on the count feedthroughs (run tile-7)
+export SETUP_SLACK_MARGIN = 10
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl

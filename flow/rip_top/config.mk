@@ -49,6 +49,11 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/rip_top/clock_tree.tcl
 export TREE_SDC = $(PROJECT_DIR)/constraints/rip_top_func.sdc
 export HOLD_SLACK_MARGIN = 4
 
+# routing
+# The south band's corner at the centre region, where exchange and crossbar wires meet the
+# counters, kept a dozen overflowing edges after thirty rounds; the detailed router clears them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+
 # final report
 # M8 and M9 have no resistance in the platform, which stops the flow's drop analysis, so drop is left to sign-off
 export PWR_NETS_VOLTAGES =
