@@ -444,7 +444,9 @@ presented in the cycle after the first credit.
 
 At power-up ``cnt_rst_n`` and ``rst_n`` are asserted together and held for at
 least 64 cycles with ``clk`` running, so that departures of the drain from a
-random start are cleared by ``cnt_rst_n``.
+random start are cleared by ``cnt_rst_n``. The WIR has no other reset, and
+``test_wrstn`` must therefore be asserted at power-up as well. It needs no
+``test_wrck`` edge.
 
 The ``clk`` side of the APB interface checks the core reset when it takes a
 transfer. An APB transfer that meets the reset, or starts in the first few

@@ -514,16 +514,58 @@ module rip_top_tb;
   int scan_periods;
   int scan_compares;
 
-  bit         period_issued;
-  bit         next_period_issued;
-  logic [171:0] tile_outputs_last[TILES];
-  logic [335:0] top_outputs_last;
-  int         edge_checks;
+  typedef struct packed {
+    logic [3:0]   link_credit;
+    logic         link_up;
+    logic [3:0]   req_valid;
+    logic [23:0]  req_port;
+    logic         xbar_valid;
+    logic [127:0] xbar_data;
+    logic [1:0]   xbar_vc;
+    logic         xbar_head;
+    logic         xbar_tail;
+    logic [5:0]   xbar_port;
+    logic         xbar_nonmin;
+    logic         xbar_crc_err;
+  } tile_outputs_t;
 
-  function logic [171:0] tile_outputs(int t);
-    return {link_credit[t], link_up[t], xbar_req_valid[t], xbar_req_port[t], xbar_valid[t],
-            xbar_data[t], xbar_vc[t], xbar_head[t], xbar_tail[t], xbar_port[t], xbar_nonmin[t],
-            xbar_crc_err[t], test_scan_out[t * SCAN_CHAINS +: SCAN_CHAINS]};
+  typedef struct packed {
+    logic [319:0]                 delta_out;
+    logic [TOP_CHAINS-1:0]        top_scan_out;
+    logic [TILES*SCAN_CHAINS-1:0] scan_out;
+  } top_outputs_t;
+
+  bit            period_issued;
+  bit            next_period_issued;
+  tile_outputs_t tile_outputs_last[TILES];
+  top_outputs_t  top_outputs_last;
+  int            edge_checks;
+
+  function tile_outputs_t tile_outputs(int t);
+    tile_outputs_t outputs;
+    outputs.link_credit = link_credit[t];
+    outputs.link_up = link_up[t];
+    outputs.req_valid = xbar_req_valid[t];
+    outputs.req_port = xbar_req_port[t];
+    outputs.xbar_valid = xbar_valid[t];
+    outputs.xbar_data = xbar_data[t];
+    outputs.xbar_vc = xbar_vc[t];
+    outputs.xbar_head = xbar_head[t];
+    outputs.xbar_tail = xbar_tail[t];
+    outputs.xbar_port = xbar_port[t];
+    outputs.xbar_nonmin = xbar_nonmin[t];
+    outputs.xbar_crc_err = xbar_crc_err[t];
+    return outputs;
+  endfunction
+
+  // the top retimes every tile chain output on phase 0, so test_scan_out
+  // moves with the top and not with the phase of its tile
+  function top_outputs_t top_outputs();
+    top_outputs_t outputs;
+    outputs.delta_out = xchg_delta_out;
+    outputs.top_scan_out = test_top_scan_out;
+    outputs.scan_out = test_scan_out;
+    return outputs;
   endfunction
 
   // A register changes only on the edge of its own shift phase, and only in an
@@ -531,8 +573,8 @@ module rip_top_tb;
   function void check_shift_edges();
     int slot;
     int phase;
-    logic [171:0] tile_now;
-    logic [335:0] top_now;
+    tile_outputs_t tile_now;
+    top_outputs_t top_now;
     slot = (cycle - scan_phase_cycle) % 4;
     for (int t = 0; t < TILES; t++) begin
       tile_now = tile_outputs(t);
@@ -547,8 +589,8 @@ module rip_top_tb;
       end
       tile_outputs_last[t] = tile_now;
     end
-    top_now = {xchg_delta_out, test_top_scan_out, test_shift_phase, 7'd0};
-    if (top_now[335:8] !== top_outputs_last[335:8]) begin
+    top_now = top_outputs();
+    if (top_now !== top_outputs_last) begin
       edge_checks++;
       if (!period_issued || slot != 0)
         model.error(cycle, $sformatf("top outputs changed on shift edge %0d of a period %s", slot,
@@ -582,9 +624,11 @@ module rip_top_tb;
     end
     if (scan_phase_cycle >= 0)
       check_shift_edges();
-    else
+    else begin
       foreach (tile_outputs_last[t])
         tile_outputs_last[t] = tile_outputs(t);
+      top_outputs_last = top_outputs();
+    end
 
     // every tile loads the same bits in the same periods, so the tile chain outputs agree
     if (scan_phase_cycle >= 0 && cycle == scan_phase_cycle + 2 && scan_periods > SCAN_FLUSH_PERIODS) begin
@@ -1880,7 +1924,9 @@ module rip_top_tb;
     rst_n = 0;
     cnt_rst_n = 0;
     apb_rst_n = 0;
-    test_wrstn = 0;
+    // test_wrstn starts high so that the power-up reset has a falling edge.
+    // With test_wrck stopped, that edge is all that clears the WIR.
+    test_wrstn = 1;
     core_reset_request = 1;
     counter_reset_request = 1;
     apb_psel = 0;
