@@ -185,11 +185,18 @@ signoff-tile: $(TILE)/6_final.gds
 signoff-top: $(TOP)/6_final.gds $(TILE_VIEWS)
 	$(SIGNOFF) run signoff/rip_top.toml -j $(SIGNOFF_JOBS) --out build/signoff_top
 
-# both levels from a clean checkout; a failing level does not stop the other
+# both levels from a clean checkout, then the project checks on the final databases
+# with the parasitics that sign-off extracted; a failing level does not stop the rest
+FINAL_CHECKS := CHECK_STAGE=6_final \
+	CHECK_TOP_SPEF_SLOW=build/signoff_top/parasitics/SS.spef CHECK_TOP_SPEF_FAST=build/signoff_top/parasitics/FF.spef \
+	CHECK_TILE_SPEF_SLOW=build/signoff_tile/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile/parasitics/FF.spef
+
 signoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds
 	-$(MAKE) --no-print-directory signoff-tile
 	-$(MAKE) --no-print-directory signoff-top
-	@$(PYTHON_EXE) scripts/verdicts.py build/signoff_tile build/signoff_top
+	mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS); echo $$? > $(CHECKS)/status
+	@$(PYTHON_EXE) scripts/verdicts.py --checks $(CHECKS)/status build/signoff_tile build/signoff_top
 
 # project checks beside sign-off: scan shift, four-state reset, flat timing, physical targets
 # Each reads the databases of CHECK_STAGE (3_place now, 6_final once routed); the SPEF

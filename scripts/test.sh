@@ -4,9 +4,9 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # function groups of both levels beside the flow
-signoff run signoff/rip_tile.toml --only lock,design,bench,mutants -j 3 --out build/ci/tile_function > build/ci/tile_function.log 2>&1 &
+signoff run signoff/rip_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/tile_function > build/ci/tile_function.log 2>&1 &
 tile_job=$!
-signoff run signoff/rip_top.toml --only lock,design,bench,mutants -j 3 --out build/ci/top_function > build/ci/top_function.log 2>&1 &
+signoff run signoff/rip_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function > build/ci/top_function.log 2>&1 &
 top_job=$!
 
 make --no-print-directory ci NUM_CORES=8

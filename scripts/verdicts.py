@@ -1,9 +1,15 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import sys
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--checks", help="file holding the exit status of make checks")
+parser.add_argument("folders", nargs="+")
+arguments = parser.parse_args()
+
 failed = False
-for folder in sys.argv[1:]:
+for folder in arguments.folders:
     try:
         with open(f"{folder}/report.json") as file:
             report = json.load(file)
@@ -14,5 +20,18 @@ for folder in sys.argv[1:]:
         verdict = "ERROR (no readable report.json)"
     print(f"{name}: SIGNOFF {verdict}")
     failed = failed or verdict not in ("PASS", "OPEN")
+
+# the project's own checks on the final databases
+if arguments.checks:
+    try:
+        with open(arguments.checks) as file:
+            status = int(file.read().strip())
+    except (OSError, ValueError):
+        status = None
+    if status == 0:
+        print("project checks: PASS")
+    else:
+        print("project checks: FAIL" if status is not None else "project checks: ERROR (no status)")
+        failed = True
 
 sys.exit(1 if failed else 0)

@@ -127,16 +127,24 @@ proc delay_tile {tile target} {
 utl::info FLW 851 "tile insertion delay at SS [format %.1f $::tile_insertion] ps"
 report_branches "tree"
 
-# every branch is brought to the latest one
+# every tile is brought to the latest branch
 set ::target [top_estimate]
 for {set tile 0} {$tile < 8} {incr tile} {
   set ::target [expr {max($::target, [tile_latency $tile])}]
 }
-set added [delay_branch u_clkctl.u_gate_top.u_icg $::target top_estimate]
-utl::info FLW 853 "top registers: $added delay buffers"
 for {set tile 0} {$tile < 8} {incr tile} {
   utl::info FLW 854 "u_tile$tile: [delay_tile $tile $::target] delay buffers"
 }
+
+# The port budgets count from the mean arrival of the top's registers, and each tile's own
+# budgets from the mean arrival of its registers. The top registers are therefore brought
+# level with the latest tile, not below it, so that no tile input sees its data early.
+set latest 0.0
+for {set tile 0} {$tile < 8} {incr tile} {
+  set latest [expr {max($latest, [tile_latency $tile])}]
+}
+set added [delay_branch u_clkctl.u_gate_top.u_icg [expr {$latest + 6.0}] top_estimate]
+utl::info FLW 853 "top registers: $added delay buffers"
 report_branches "balanced"
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
