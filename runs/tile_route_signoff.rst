@@ -106,3 +106,60 @@ Not checked here
 The timing views written from this run (``make tile-views``) served the top
 placement and clock tree of run top-9. Flat timing and the scan shift
 simulation were not run on this tile.
+
+Second routed tile (run tile-8)
+-------------------------------
+
+Run tile-8 repeats the tile from its floorplan with the fixes above: a
+buffer on each of the 50 feedthroughs and the 13 chain outputs, and 10 ps of
+setup margin in every repair. Its post-tree repair also ran with the clock
+gates set ``dont_touch``, a line of ``flow/post_cts.tcl`` that was removed
+afterwards because it stopped the top's repair (see the top's record). A
+rebuild from the committed scripts can therefore differ from tile-8 in the
+sizes that repair gives around the clock gates.
+
+The router needed six passes again (7,823, 1,087, 744, then 4, 4 and 0
+violations). Sign-off (``signoff run signoff/rip_tile.toml --record``) ended
+``SIGNOFF FAIL`` with 25 checks passed and only ``slack`` failing:
+
+::
+
+   fail output_setup/func/SS: -0.004684 ns (at least 0), cnt_in[352] to cnt_out[352]; 1 of 684 endpoints miss
+
+.. table:: Sign-off figures, tile-7 and tile-8
+
+   ============================== ============== ==============
+   figure                         tile-7         tile-8
+   ============================== ============== ==============
+   setup WNS func, capture (SS)   -5.2 ps        -4.7 ps
+   failing endpoints (SS)         7              1
+   setup WNS func (FF)            +53.4 ps       +55.8 ps
+   setup WNS shift (SS)           +379.0 ps      +378.0 ps
+   hold WNS (FF)                  +1.0 ps        +0.7 ps
+   clock skew                     41 ps          34 ps
+   IR drop, workload              0.18%          0.20%
+   DRC, LVS                       0, clean       0, clean
+   ports without a buffer         113            0
+   gate-level runs passing        0 of 18        18 of 18
+   cell area                      3,236 um2      3,251 um2
+   utilization after routing      62.4%          62.7%
+   power, workload at TT          4.46 mW        4.45 mW
+   ============================== ============== ==============
+
+The one failing path is a count feedthrough. Its input buffer (BUFx2)
+drives 18.2 fF, the internal loads and the output buffer, and the
+feedthrough has 120 ps between the budgets of 560 ps and 202 ps:
+
+::
+
+   0.5600    0.7992 ^ input external delay
+   0.0626    0.8645 ^ input325/Y (BUFx2_ASAP7_75t_L)
+   0.0590    0.9235 ^ output932/Y (BUFx2_ASAP7_75t_L)
+                     0.9192   data required time
+
+An upsized input buffer on this net, as an ECO on the routed tile, is the
+next step. It was not made in this run.
+
+The IR figure covers the functional workload only. The staggered-shift
+workload has no power run in the sign-off configuration yet, so its IR
+drop was not measured.

@@ -55,7 +55,7 @@ export HOLD_SLACK_MARGIN = 4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 # Repair after global route is skipped for now. Counter logic placed in the south band under
 # u_tile3 reaches the centre through detours, and the repair had not converged after twenty
-# minutes with 3,791 failing endpoints (run top-9). The routed top is timed at sign-off as it is.
+# minutes with 3,791 failing endpoints (run top-8). The routed top is timed at sign-off as it is.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report

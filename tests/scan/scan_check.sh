@@ -46,12 +46,16 @@ top_chains=$((top_chains + 1))
 echo "netlist: $tile_chains tile chains, $top_chains top chains"
 awk '{ printf "stitch report: %s chain %s, %s flops\n", $1, $2, $3 }' "$work/chains.txt"
 
+# Zero-delay flops race behind a built clock tree, where one branch has more buffers than
+# another, so a run-time copy of the sequential models gives flop and latch outputs 50 ps.
+sed -E 's/^([[:space:]]*)buf \((Q|QN), /\1buf #(0.05) (\2, /' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$work/seq_cells.v"
+
 iverilog -g2012 -o "$work/scan_tb.vvp" -s scan_tb \
   -P scan_tb.TILE_CHAINS="$tile_chains" -P scan_tb.TOP_CHAINS="$top_chains" \
   "$here/scan_tb.sv" "$work/rip_top.v" "$work/rip_tile.v" \
   "$cells"/asap7sc7p5t_AO_RVT_TT_201020.v "$cells"/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   "$cells"/asap7sc7p5t_OA_RVT_TT_201020.v "$cells"/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-  "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$cells"/empty.v > "$work/build.log" 2>&1
+  "$work/seq_cells.v" "$cells"/empty.v > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -f "$work/scan_tb.vvp" ]; then
   grep -v -e 'Timing checks are not supported' -e 'ifnone with an edge-sensitive path' "$work/build.log" | head -20
   echo "error: the netlist did not build, see $work/build.log"
