@@ -338,6 +338,32 @@ pairs over four core cycles, so that full-toggle shift does not switch the
 whole block on one edge.
 
 
+Clock tree
+----------
+
+``clk`` enters at the south centre and feeds five clock gates in
+``rip_clkctl``: one for the top's registers and one for each pair of tiles
+that rides a shift phase (u_tile0 and u_tile7, u_tile1 and u_tile6, and so
+on). The stock tree builder builds the tree below each gate and clones the
+gates of the outer pairs, so that each tile has a gate near it. A script
+after the builder then shapes the structure:
+
+* Each gate's enable register is clocked from the net of its own gate's
+  clock pin, because the builder would otherwise balance it with the deepest
+  branch, several hundred picoseconds after the gate.
+* Each tile's clock pin gets BUFx4 delay buffers until the tile's latency
+  (pin arrival plus the mean insertion delay of the tile's slow view) is
+  within 6 ps of the latest branch.
+* The top's registers get delay buffers at their gate until their mean
+  arrival is level with the latest tile. Port budgets count from the top's
+  mean arrival and a tile's own budgets from the tile's mean, so a top that
+  is earlier than a tile makes that tile's inputs arrive early, which costs
+  hold buffers at every link input.
+
+The skew limit of 100 ps per clock covers both levels, so it is shared as
+about 50 ps inside the tile and the rest between the branches of the top.
+
+
 Size
 ----
 

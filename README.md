@@ -11,68 +11,96 @@ counter exchange with the other groups, the APB configuration interface, the
 clock control and the IEEE 1500-style test access, between the fourth and the
 fifth tile.
 
-![placed rip_top](runs/rip_top_place.png)
+![routed rip_top](runs/rip_top_route.png)
 
-The picture is the placed top (run top-6): the eight tiles as fixed macros in
-one row, the top's own cells in the centre region and in the north and south
-bands.
+The picture is the routed top of run top-9 (598.86 um x 95.58 um): the eight
+tiles in one row, the top's own cells in the centre region and in the north
+and south bands. Counter logic and hold buffers have spread into the south
+band under the tiles, which is the main cause of the top's open timing.
+
+Nothing is signed off yet. Both levels have been routed, streamed to GDS and
+run through `signoff run` whole. The tile fails one check by 4.7 ps; the top
+fails timing, slew, IR drop, one short and the gate-level runs.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.csv` and
-the records in `runs/`), made at commit `eeca858`, the clock tree and global
-route of run tile-6 at `8194c37`, unless the run record says
-otherwise. Nothing is signed off yet.
+Figures come from the runs named in the last column (`runs/runs.csv` and the
+records in `runs/`). Runs tile-8 and top-9 were made from the scripts of
+commit `7131e98` and the RTL of `6ae7dce`, except where the run record says
+otherwise (run tile-8 still had a `dont_touch` on the clock gates in its
+post-tree repair).
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock | 0.909 ns at SS | tile placed +0.9 ps WNS, TNS 0, and +0.5 ps at global route after the clock tree; top placed +12.2 ps | tile-5, tile-6, top-6 |
-| hold | 8 ps uncertainty, at FF too | tile +6.0 ps at FF at global route (placement parasitics), 2,290 hold buffers, 5.2% of cell area | tile-6 |
-| port throughput | 140.8 Gb/s per port | 140.8 Gb/s (worst port) | bench `+test=workload` |
-| event latency | at most 8 cycles | 8 (5 inside the group) | bench `+test=workload` |
-| tile cells | about 21,000 | 19,365 after synthesis, 20,137 placed (depth 128) | tile-5 |
-| top cells | about 15,000 of its own | 20,852 after synthesis, 26,571 placed with taps and port buffers | top-1, top-6 |
-| tile utilization | 56% | 60.0% placed, 67.1% after the clock tree and hold repair (open) | tile-5, tile-6 |
-| channels | at most 10 um | 1.62 um between tiles, centre region 64.28 um | top-6 |
-| scan chains | balanced, at most 320 | 13 tile chains of 299 or 300 flops | tile-5 |
-| SLVT share | at most 32% of cells | 21.6% in the placed tile | tile-5 |
-| mutants | 85% and 70% | top 26 of 30 and 18 of 20; tile 30 of 30 and 19 of 20 | sign-off `mutants` at each level |
-| coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | sign-off `coverage` at the top |
-| skew, IR drop, DRC, LVS | see the requirements | not measured yet (no routed database); tile clock spread 35 ps at SS within the tile | tile-6 |
+| target | requirement | rip_tile | rip_top | run |
+|---|---|---|---|---|
+| core clock, setup | 0.909 ns at SS | -4.7 ps (1 endpoint, a count feedthrough), +55.8 ps at FF | -1,500.5 ps at SS, 1,655 of 8,519 endpoints | tile-8, top-9 sign-off |
+| hold | 8 ps uncertainty, at FF too | +0.7 ps at FF, +16.6 ps at SS | -237.6 ps at SS (704 endpoints) | tile-8, top-9 sign-off |
+| shift clocks | 3.636 ns, 100 ps uncertainty | setup +378.0 ps at SS, hold +0.7 ps | see the top's record | tile-8, top-9 |
+| skew within each clock | 100 ps | 34 ps inside the tile | clk 955 ps across both levels with extracted parasitics (own script) | tile-8, top-9 |
+| IR drop | 3% per rail at 1.25x power, shared 0.6% tile and 1.8% top | 0.20% (functional workload) | 41.9% VDD, 2.05% VSS (functional workload) | tile-8, top-9 sign-off |
+| IR drop, staggered shift | as above | not measured (no shift power run configured) | not measured | |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 1 short on M6 (xchg_delta_in[415], [417]), 9 VDD rails touching the tile obstructions | tile-8, top-9 sign-off |
+| port throughput | 140.8 Gb/s per port | 140.8 Gb/s | 140.8 Gb/s | bench `+test=workload` |
+| event latency | at most 8 cycles | 8 | 8 (5 inside the group) | bench `+test=workload` |
+| cells | about 21,000 a tile, 15,000 at the top | 19,365 after synthesis, 22,553 placed and routed | 27,873 routed with taps, port, hold and clock buffers | tile-8, top-9 |
+| tile utilization | 56% | 56.1% placed, 62.7% after routing | | tile-8 |
+| channels | at most 10 um | | 1.62 um between tiles, 1.13 and 1.15 um to the centre | top-9 (own script) |
+| scan chains | balanced, at most 320 | 13 chains of 299 or 300 | 6 chains of 297 or 298, 165 flops off the chains (listed) | tile-8, top-9 |
+| scan shift on the final netlist | every chain and the WIR | pass in all eight tiles, STAGGER set and clear | pass | own script, tile-8 with top-9 |
+| SLVT share | at most 32% of cells | 23.5% | 20.1% (block 23.1%) | own script |
+| hold buffers | under 8% of cell area | 5.11% | 6.16% (block 5.23%) | own script |
+| gate-level runs | bench on the netlists | 18 of 18 pass | 0 of 18 (an RTL assertion, see open items) | tile-8, top-9 sign-off |
+| mutants | 85% and 70% | 30 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.4% | sign-off `coverage` |
+
+## RTL freeze
+
+The RTL is frozen at commit `6ae7dce`. From there on an RTL change needs a
+reason from a report, a review or a failing test. One such change is
+pending: the assertion in `rip_tile_events.v` that bounds the departure queue
+judges the queue before the tile's first clear, so it fails the gate-level
+runs at the top, which start from random register values. The fix (check only
+after the first clear) was tried on a copy and passed all 45 bench runs; it
+is not applied in this state.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the full RTL at the size chosen by the first
-synthesis (`ROUTE_TABLE_DEPTH` = 128), the reference model and the top-level
-testbench (eight runs, all passing), the constraints of every mode of both
-levels (early sign-off passes at both levels), and the flow of both levels
-through placement with scan flops, clock gates and chains in the tile.
+table (`doc/design_review.rst`), the RTL, the reference model and the
+top-level testbench (nine runs), the constraints of every mode of both
+levels, the flow of both levels to GDS with scan, clock gates, a designed
+top clock structure and buffered ports, the project checks of
+`tests/README.rst`, and `make signoff`.
 
-Open:
+Open, by class (the rows of `signoff/pending` give the figures):
 
-* Tile utilization is 60% placed and 67% after the clock tree and hold
-  repair, against the 56% target. The scan flops added six points after the
-  outline was fixed, and hold buffers on the shift paths most of the rest.
-  Holding 56% needs a wider tile, which moves the block outline.
-* Clock trees, routing, GDS, and whole sign-off runs of both levels. The
-  tile has a clock tree and a clean global route (run tile-6); its detailed
-  route had 70 violations left after four passes when these figures were
-  committed. The top has not been taken past placement.
-* The own scripts for scan shift on the final netlist, flat timing, skew, hold
-  buffer area and the four-state reset check have been run on placed
-  databases only, if at all.
-* Four mutants survive at the top: an inverted route-entry clock (a read and a
-  write of one entry in one cycle may return either value), the APB clock mux
-  stuck in test mode, the APB time-out counter (never reached while every tile
-  answers) and a clock gate's test-enable pin. The clock mux and the test
-  enable are visible only on a netlist with scan chains. Two control mutants
-  survive there as well: the APB command-address load and bit 14 of an error
-  counter (16,384 events). The one tile survivor (the congestion term stuck at
-  1) is caught by the routes run since it holds every head minimal with a
-  threshold that no count exceeds.
-* The bench's own runs took 22 s of simulation in the tile's sign-off run, but
-  up to 58 s on a loaded machine, against a budget of 40 s.
+* Top placement and timing. Counter logic is placed in the south band under
+  the tiles, 40 um from its loads, and reaches the centre through detours.
+  Global-route repair did not converge, so the top is routed without it
+  (setup -1.5 ns, hold -238 ps, 788 pins over the slew limit). The centre
+  logic needs a region or blockages that keep the bands for port buffers,
+  the clock and test spine and the retiming flops.
+* Top clock tree. At the tree step the branches lay within 17.6 ps; with
+  extracted parasitics the core clock spreads over 955 ps across both levels.
+* Top power grid. VDD drops 41.9% at the top edge of the south band, where
+  the rail at y = 6.48 um meets the tiles' edge, and the same rails touch the
+  tile obstructions in nine places (routing shorts).
+* One short between two exchange inputs on M6, left by the detailed router.
+* Tile timing. One count feedthrough misses setup by 4.7 ps; its input buffer
+  drives 18.2 fF. An ECO on the routed tile is the next step.
+* IR drop of the staggered-shift workload is not configured in sign-off, so
+  it has not been measured at either level.
+* Gate-level runs at the top fail on the RTL assertion above.
+* Flat timing across the hierarchy fails in every mode (own script), mostly
+  through the top's figures above.
+* Mutants at the top that no test kills, all of them shown to be invisible at
+  the ports: an inverted clock on one route-entry gate (a read and a write of
+  one entry in one cycle may return either value), the APB clock mux stuck
+  in test mode and a clock gate's test enable (test modes only, seen by the
+  scan shift simulation on a netlist), the APB time-out counter (never reached
+  while every tile answers) and the APB command-address load (the address is
+  held by the protocol).
+* ROUTE_TABLE_DEPTH and the tile chain count are repeated as localparams in
+  `rip_top.v` and must follow the tile's defaults.
 
 ## Using it
 
@@ -82,9 +110,11 @@ ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and Icarus Verilog.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench and mutants of both levels, the tile through placement, the floorplan and scan check with its failing case, and the early sign-off of both levels |
-| `make tile-place`, `make top-place` | a level through placement (stages restart where their inputs changed) |
-| `make tile-timing` | placed timing of the tile at SS with the worst paths by kind |
+| `make test` | the test command: lock, design, bench, coverage and mutants of both levels, the tile through placement, the floorplan and scan check with its failing case, and the early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, the tile's views, `signoff run` on each level, the project checks on the final databases, and each level's verdict |
+| `make tile-final`, `make top-final` | a level to GDS (stages restart where their inputs changed) |
+| `make tile-views` | the tile's abstract LEF and Liberty, one session per corner |
+| `make checks CHECK_STAGE=6_final ...` | the project checks (`tests/README.rst`) |
 | `make tile-check`, `make top-check` | floorplan, pin, layer and chain targets of a placed level |
 | `make tile-early`, `make top-early` | early sign-off of constraints and taps |
 
