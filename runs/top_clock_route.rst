@@ -106,3 +106,44 @@ region or blockages in the floorplan script), so that only port buffers,
 the clock and test spine and the retiming flops stand there. That was not
 done in this run. The top was routed from this global route without repair
 (run top-9), so that the first sign-off run shows the whole picture.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed router ran 64 passes in 79 minutes on 6 threads and left one
+violation, a short on M6 between ``xchg_delta_in[415]`` and
+``xchg_delta_in[417]`` under the centre region. Fill, the final report and
+the GDS followed (``do-finish do-gds``). ``signoff run
+signoff/rip_top.toml --record`` was then run whole, with the tile views of
+run tile-8.
+
+::
+
+   fail setup/func/SS: -1.5005 ns (at least 0), u_counters.count[104]$_SDFF_PP0_/QN to u_counters.count[101]$_SDFF_PP0_/D; 1655 of 8519 endpoints miss
+   fail hold/func/SS: -0.23763 ns (at least 0), xbar3_req_ready[2] to u_tile3/xbar_req_ready[2]; 704 of 8494 endpoints miss
+   fail slew/func/SS: 788 pins over; worst place6188/A 3.286 ns (at most 0.32)
+   fail shorts: 1 shorts: xchg_delta_in[415] to xchg_delta_in[417]
+   fail drop/VDD: 41.929 % (at most 1.8), 294 mV at wire6876 (176.256, 6.48)
+   fail drop/VSS: 2.0504 % (at most 1.8), 14.4 mV at hold9733 (398.493, 6.21)
+   fail shorts: 9 shorts: VDD to the obstruction of u_tile0 on M2 at 35.640 6.484 um, ...
+   fail synth/test=workload: ... rip_tile_events.v:120: Assertion failed in rip_top_tb.dut.u_u_tile3.u_events
+
+The causes, as far as they were read:
+
+* Timing and slew follow from the placement of counter logic in the south
+  band and from the missing repair after global route (see above).
+* Both supply failures sit at y = 6.48 um, the lower edge of the tiles. The
+  followpin rail of the top row of the south band lies on that edge, touches
+  the tiles' M2 obstruction (the nine shorts) and reaches the straps only at
+  its ends, so cells in that row (the clock buffer ``wire6876`` among them)
+  see a 294 mV drop. A row halo under the tiles, or straps that reach the
+  band's rails, is needed.
+* The gate-level runs start from random register values. The tiles stay RTL
+  in the top's runs, and the assertion on the tile's departure queue fires
+  before the tile's first clear. The RTL is frozen and the guarded assertion
+  waits as a pending change with this failure as its reason.
+
+The project checks on these databases are in ``tests/README.rst``: the scan
+shift passes on the final netlists, flat timing and the clock skew across
+both levels fail (the core clock spreads over 955 ps with extracted
+parasitics).

@@ -20,7 +20,8 @@ band under the tiles, which is the main cause of the top's open timing.
 
 Nothing is signed off yet. Both levels have been routed, streamed to GDS and
 run through `signoff run` whole. The tile fails one check by 4.7 ps; the top
-fails timing, slew, IR drop, one short and the gate-level runs.
+fails timing, clocks, slew, IR drop, V6 spacing in its grid, one short and
+the gate-level runs.
 
 ## Targets and results
 
@@ -32,13 +33,13 @@ post-tree repair).
 
 | target | requirement | rip_tile | rip_top | run |
 |---|---|---|---|---|
-| core clock, setup | 0.909 ns at SS | -4.7 ps (1 endpoint, a count feedthrough), +55.8 ps at FF | -1,500.5 ps at SS, 1,655 of 8,519 endpoints | tile-8, top-9 sign-off |
-| hold | 8 ps uncertainty, at FF too | +0.7 ps at FF, +16.6 ps at SS | -237.6 ps at SS (704 endpoints) | tile-8, top-9 sign-off |
-| shift clocks | 3.636 ns, 100 ps uncertainty | setup +378.0 ps at SS, hold +0.7 ps | see the top's record | tile-8, top-9 |
-| skew within each clock | 100 ps | 34 ps inside the tile | clk 955 ps across both levels with extracted parasitics (own script) | tile-8, top-9 |
+| core clock, setup | 0.909 ns at SS | func and capture -4.7 ps at SS (1 endpoint, a count feedthrough), +55.8 ps at FF | func and capture -1,500.5 ps at SS (1,655 of 8,519 endpoints), -1,123.2 ps at FF | tile-8, top-9 sign-off |
+| hold | 8 ps uncertainty, at FF too | every mode +0.7 ps at FF, +16.6 ps at SS | func -237.6 ps at SS and -278.4 ps at FF; capture and shift -418.9 ps at SS | tile-8, top-9 sign-off |
+| shift modes, setup | 3.636 ns shift clocks, 100 ps uncertainty | +378.0 ps at SS, +474.7 ps at FF | shift -1,380.4 ps, shift_aligned -1,400.8 ps at SS (core-clock paths) | tile-8, top-9 sign-off |
+| skew within each clock | 100 ps | 34 ps inside the tile | 957 ps at the top (sign-off), clk 955 ps across both levels (own script), latency 1.09 ns | tile-8, top-9 |
 | IR drop | 3% per rail at 1.25x power, shared 0.6% tile and 1.8% top | 0.20% (functional workload) | 41.9% VDD, 2.05% VSS (functional workload) | tile-8, top-9 sign-off |
 | IR drop, staggered shift | as above | not measured (no shift power run configured) | not measured | |
-| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 1 short on M6 (xchg_delta_in[415], [417]), 9 VDD rails touching the tile obstructions | tile-8, top-9 sign-off |
+| DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | DRC 18,587 V6 spacing markers in the top's grid (120 of 600 windows), LVS 1 short on M6 (xchg_delta_in[415], [417]), 9 VDD rails touching the tile obstructions | tile-8, top-9 sign-off |
 | port throughput | 140.8 Gb/s per port | 140.8 Gb/s | 140.8 Gb/s | bench `+test=workload` |
 | event latency | at most 8 cycles | 8 | 8 (5 inside the group) | bench `+test=workload` |
 | cells | about 21,000 a tile, 15,000 at the top | 19,365 after synthesis, 22,553 placed and routed | 27,873 routed with taps, port, hold and clock buffers | tile-8, top-9 |
@@ -85,6 +86,12 @@ Open, by class (the rows of `signoff/pending` give the figures):
   the rail at y = 6.48 um meets the tiles' edge, and the same rails touch the
   tile obstructions in nine places (routing shorts).
 * One short between two exchange inputs on M6, left by the detailed router.
+* Top power grid vias. The top's own grid breaks V6 spacing 18,587 times in
+  the windows that the deck ran; its M2 to M7 connection needs a cut pitch,
+  as the macro grid's M6 to M7 connection already has.
+* Top clock pins. The enable register of one pair gate, moved onto its
+  gate's clock net, sees a 1.29 ns clock slew, and the port registers of
+  the clock control sit up to 310 ps from the mean arrival.
 * Tile timing. One count feedthrough misses setup by 4.7 ps; its input buffer
   drives 18.2 fF. An ECO on the routed tile is the next step.
 * IR drop of the staggered-shift workload is not configured in sign-off, so
