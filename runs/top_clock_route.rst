@@ -147,3 +147,20 @@ The project checks on these databases are in ``tests/README.rst``: the scan
 shift passes on the final netlists, flat timing and the clock skew across
 both levels fail (the core clock spreads over 955 ps with extracted
 parasitics).
+
+The DRC deck (on 120 of the die's 600 windows) and the clock checks ended
+after the other checks:
+
+::
+
+   fail rule/V6.S.1-2-3: 18587 of 'Min. spacing between V6 : 45nm' at (327.44, 5.13) in rip_top ...
+   fail port_skew/func/SS/clk: 0.31046 ns (at most 0.04545), u_clkctl.test_shift_phase$_DFF_P_/CLK at 0.7607, mean 1.071
+   fail slew/func/TT: 1294.1 ps (at most 60), u_clkctl.gate_enable[3]$_DFF_P_/CLK
+   SIGNOFF FAIL rip_top (not signed off): 20 passed; failed: gatesim, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+The V6 markers come from the top's own grid, whose M2 to M7 connection has
+no cut pitch (only the macro grid's M6 to M7 connection has one). The slew at
+``gate_enable[3]`` comes from moving its clock pin onto its gate's clock net
+without a buffer, where the register lies far from that net. Mutants at the
+top were 26 of 30 and 19 of 20 (control), coverage 100% of lines and 99.4% of
+branches.

@@ -27,9 +27,12 @@ the gate-level runs.
 
 Figures come from the runs named in the last column (`runs/runs.csv` and the
 records in `runs/`). Runs tile-8 and top-9 were made from the scripts of
-commit `7131e98` and the RTL of `6ae7dce`, except where the run record says
-otherwise (run tile-8 still had a `dont_touch` on the clock gates in its
-post-tree repair).
+commit `7131e98` and the RTL of `6ae7dce`, and the top's sign-off read the
+bump list of `f3c36f5`, except where the run record says otherwise (run
+tile-8 still had a `dont_touch` on the clock gates in its post-tree repair).
+The project checks on the final databases were run at `f3c36f5`, and CI
+(`.ci/run` from a clean clone with an empty HOME) passed on `f3c36f5`
+(3 passed, 0 failed).
 
 | target | requirement | rip_tile | rip_top | run |
 |---|---|---|---|---|
