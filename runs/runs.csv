@@ -17,3 +17,4 @@ top-7,rip_top,global route,27638,,,0.8,,-3.3,57,,40,top_clock_route.rst,trial on
 tile-8,rip_tile,GDS and sign-off,23467,3251,62.7,-4.7,-4.7,0.7,0,0,89,tile_route_signoff.rst,buffered feedthroughs and scan outputs and 10 ps setup margin. Setup and hold from signoff. Only output_setup fails (cnt_in[352] to cnt_out[352])
 top-8,rip_top,global route,28814,,,-129.4,,-20.8,12,,45,top_clock_route.rst,tile-7 views. Top registers 15 ps below the latest tile (3763 hold buffers). 12 overflowing edges after 30 rounds and a repair that did not converge
 top-9,rip_top,GDS and sign-off,27873,,,-1500.5,-469300,-237.6,0,1,,top_clock_route.rst,top registers level with the latest tile (2816 hold buffers). 50 rounds of global route and no repair after it. Setup and hold from sign-off at SS. DRC count is the detailed router's (one M6 short)
+ci-3,both,detailed placement,,,56.1,,,,,,14,ci-3.rst,.ci/run from a clean clone of f3c36f5 with an empty HOME: 3 passed and 0 failed
