@@ -3,6 +3,9 @@ design = "designs/rip_tile.json"
 
 [vars]
 results = "build/flow/results/asap7"
+# the second workload for power and IR: -D power_mode=shift -D power_workload=test=shift
+power_mode = "func"
+power_workload = "test=workload"
 
 [files]
 synth = "$results/rip_tile/base/1_2_yosys.v"
@@ -105,3 +108,7 @@ hold = { test_se = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the enable is low in functional mode"
+
+[power]
+mode = "$power_mode"
+workload = "$power_workload"

@@ -97,8 +97,11 @@ Open, by class (the rows of `signoff/pending` give the figures):
   the clock control sit up to 310 ps from the mean arrival.
 * Tile timing. One count feedthrough misses setup by 4.7 ps; its input buffer
   drives 18.2 fF. An ECO on the routed tile is the next step.
-* IR drop of the staggered-shift workload is not configured in sign-off, so
-  it has not been measured at either level.
+* IR drop of the staggered-shift workload has not been measured at either
+  level. The tile's sign-off configuration takes the power mode and workload
+  as variables, but the bench's shift run clocks the tile at the core period
+  for most of its length, so sign-off refused it as a shift-mode workload. A
+  bench run that shifts for its whole length is needed.
 * Gate-level runs at the top fail on the RTL assertion above.
 * Flat timing across the hierarchy fails in every mode (own script), mostly
   through the top's figures above.
