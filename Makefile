@@ -191,17 +191,18 @@ signoff-top: $(TOP)/6_final.gds $(TILE_ECO_VIEWS)
 # both levels from a clean checkout, then the project checks on the final databases
 # with the parasitics that sign-off extracted; a failing level does not stop the rest
 FINAL_CHECKS := CHECK_STAGE=6_final \
-	CHECK_TOP_SPEF_SLOW=build/signoff_top/parasitics/SS.spef CHECK_TOP_SPEF_FAST=build/signoff_top/parasitics/FF.spef \
-	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb \
+	CHECK_TOP_SPEF_SLOW=build/signoff_top_eco/parasitics/SS.spef CHECK_TOP_SPEF_FAST=build/signoff_top_eco/parasitics/FF.spef \
+	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile_eco/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile_eco/parasitics/FF.spef
 
-signoff: $(TILE)/6_final.gds $(TILE_ECO_VIEWS) $(TOP)/6_final.gds
+signoff: $(TILE)/6_final.gds $(TILE_ECO_VIEWS) $(TOP_ECO)/6_final.gds
 	-$(MAKE) --no-print-directory signoff-tile
 	-$(MAKE) --no-print-directory signoff-tile-eco
 	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory signoff-top-eco
 	mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS); echo $$? > $(CHECKS)/status
-	@$(PYTHON_EXE) scripts/verdicts.py --checks $(CHECKS)/status build/signoff_tile build/signoff_tile_eco build/signoff_top
+	@$(PYTHON_EXE) scripts/verdicts.py --checks $(CHECKS)/status build/signoff_tile build/signoff_tile_eco build/signoff_top build/signoff_top_eco
 
 # project checks beside sign-off: scan shift, four-state reset, flat timing, physical targets
 # Each reads the databases of CHECK_STAGE (3_place now, 6_final once routed); the SPEF

@@ -30,3 +30,30 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/6_final.gds scripts/tile_views.tcl
 
 signoff-tile-eco: $(TILE_ECO)/6_final.gds
 	$(SIGNOFF) run signoff/rip_tile_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff_tile_eco
+
+# top ECO: the repairs after global routing that the top's routed database lacks,
+# the APB test clock branch and the exchange-pin short (flow/rip_top/eco.tcl)
+TOP_ECO := $(BUILD)/results/asap7/rip_top/eco
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+
+.PHONY: top-eco top-eco-image signoff-top-eco
+
+top-eco: $(TOP_ECO)/6_final.gds
+
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl
+	mkdir -p $(TOP_ECO)
+	cp $(TOP)/6_final.odb $(TOP_ECO)/base_6_final.odb
+	cp $(TOP)/6_final.sdc $(TOP_ECO)/base_6_final.sdc
+	cp $(TOP)/6_final.spef $(TOP_ECO)/base_6_final.spef
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(TILE_ECO)/6_final.gds
+	$(TOP_ECO_FLOW) do-6_report do-gds
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
+
+top-eco-image: $(TOP_ECO)/6_final.gds
+	IMAGE_DB=$(TOP_ECO)/6_final.odb IMAGE_DEF=$(TOP_ECO)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_ECO)/6_image.def runs/rip_top_route.png 1400 $(TILE)/rip_tile.lef
+
+signoff-top-eco: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
+	$(SIGNOFF) run signoff/rip_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff_top_eco

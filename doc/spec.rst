@@ -389,6 +389,19 @@ after the builder then shapes the structure:
 The gate-level repair after the tree and after global routing reads the
 port budgets again against the tree as it then stands.
 
+The ECO on the routed top (``flow/rip_top/eco.tcl``) then corrects the tree
+where the sign-off of the routed database showed it wrong:
+
+* The branch of the APB clock mux that carries the core clock in the test
+  modes had 26 delay buffers from the tree builder, which clocked the APB
+  registers 590 ps after the top registers they share scan chains and
+  response data with. The ECO removes them, so that both sides arrive
+  together in the test modes; the 12 scan hops between the two sides get
+  one buffer each for hold.
+* The tiles whose inputs missed setup against the top's budgets (u_tile3,
+  u_tile4, u_tile5 and u_tile7) get one more delay buffer of about 20 ps at
+  their clock pins. Every path out of a tile had 110 ps or more to spare.
+
 The skew limit of 100 ps per clock covers both levels, so it is shared as
 about 50 ps inside the tile and the rest between the branches of the top.
 
