@@ -46,3 +46,20 @@ rip_top,setup_slack_ns,-0.080003
 rip_top,synth_cells,20852
 rip_top,timed_endpoints,41453
 rip_top,wire_length_um,334086
+rip_top_eco,bench_event_latency_cycles,8
+rip_top_eco,bench_port_gbps,140.8
+rip_top_eco,bench_shift_start_ns,1585.67
+rip_top_eco,cell_area_um2,3268.87
+rip_top_eco,core_area_um2,56813
+rip_top_eco,die_area_um2,57239
+rip_top_eco,excepted_endpoints,462
+rip_top_eco,exceptions,52
+rip_top_eco,hold_slack_ns,0.002841
+rip_top_eco,max_delays_ns,0.909
+rip_top_eco,multicycles,5
+rip_top_eco,period_ns,0.909
+rip_top_eco,power_mw,42.1682
+rip_top_eco,setup_slack_ns,-0.03297
+rip_top_eco,synth_cells,20852
+rip_top_eco,timed_endpoints,41453
+rip_top_eco,wire_length_um,292589
