@@ -192,10 +192,10 @@ signoff-top: $(TOP)/6_final.gds $(TILE_ECO_VIEWS)
 # with the parasitics that sign-off extracted; a failing level does not stop the rest
 FINAL_CHECKS := CHECK_STAGE=6_final \
 	CHECK_TOP_SPEF_SLOW=build/signoff_top_eco/parasitics/SS.spef CHECK_TOP_SPEF_FAST=build/signoff_top_eco/parasitics/FF.spef \
-	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO2)/6_final.odb \
+	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile_eco/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile_eco/parasitics/FF.spef
 
-signoff: $(TILE)/6_final.gds $(TILE_ECO_VIEWS) $(TOP_ECO2)/6_final.gds
+signoff: $(TILE)/6_final.gds $(TILE_ECO_VIEWS) $(TOP_ECO)/6_final.gds
 	-$(MAKE) --no-print-directory signoff-tile
 	-$(MAKE) --no-print-directory signoff-tile-eco
 	-$(MAKE) --no-print-directory signoff-top

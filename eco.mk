@@ -38,7 +38,7 @@ TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 
 .PHONY: top-eco top-eco-image signoff-top-eco
 
-top-eco: $(TOP_ECO2)/6_final.gds
+top-eco: $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl
 	mkdir -p $(TOP_ECO)
@@ -51,25 +51,9 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(TILE_ECO)/6_final.gds
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
 
-# second stage: drivers of the pins that the first stage left over the slew limit
-# are sized up on its extracted parasitics (flow/rip_top/eco_slew.tcl)
-TOP_ECO2 := $(BUILD)/results/asap7/rip_top/eco2
-TOP_ECO2_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco2
+top-eco-image: $(TOP_ECO)/6_final.gds
+	IMAGE_DB=$(TOP_ECO)/6_final.odb IMAGE_DEF=$(TOP_ECO)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_ECO)/6_image.def runs/rip_top_route.png 1400 $(TILE)/rip_tile.lef
 
-$(TOP_ECO2)/6_1_fill.odb: $(TOP_ECO)/6_final.gds flow/rip_top/eco_slew.tcl
-	mkdir -p $(TOP_ECO2)
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/base_6_final.odb
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/base_6_final.sdc
-	cp $(TOP_ECO)/6_final.spef $(TOP_ECO2)/base_6_final.spef
-	$(TOP_ECO2_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco run
-
-$(TOP_ECO2)/6_final.gds: $(TOP_ECO2)/6_1_fill.odb $(TILE_ECO)/6_final.gds
-	$(TOP_ECO2_FLOW) do-6_report do-gds
-	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO2)/6_final.sdc
-
-top-eco-image: $(TOP_ECO2)/6_final.gds
-	IMAGE_DB=$(TOP_ECO2)/6_final.odb IMAGE_DEF=$(TOP_ECO2)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(TOP_ECO2)/6_image.def runs/rip_top_route.png 1400 $(TILE)/rip_tile.lef
-
-signoff-top-eco: $(TOP_ECO2)/6_final.gds $(TILE_ECO_VIEWS)
+signoff-top-eco: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
 	$(SIGNOFF) run signoff/rip_top_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff_top_eco

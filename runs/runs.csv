@@ -22,3 +22,5 @@ tile-9,rip_tile,ECO and sign-off,23467,3251,62.7,7.0,0,0.7,,0,4,tile_eco.rst,226
 ci-4,both,detailed placement,,,56.0,,,,,,15,ci-4.rst,.ci/run from a clean clone of f19c535 with an empty HOME: 3 passed and 0 failed
 top-10,rip_top,GDS and sign-off,27105,3181,,-80.0,-400.6,-493.2,1,0,95,top_closure.rst,centre region for global placement and the designed clock structure. Placed and routed on the tile-8 views, finished and signed off with the tile-9 ECO tile. Setup and hold from sign-off (func setup -60.9 ps at SS). Global route as the top's own stage with one overflow; one M6 short left by the detailed router on 12 threads
 ci-5,both,detailed placement,,,56.0,,,,,,12,ci-5.rst,.ci/run from a clean clone of a9cac4d with an empty HOME: 3 passed and 0 failed
+top-11,rip_top,ECO and sign-off,27986,3269,,-33.0,-82.4,2.8,,0,45,top_eco.rst,"flow/rip_top/eco.tcl on the top-10 database: APB test clock delay chain removed, four tile clock trims, repair after an incremental global route, 8,784 nets rerouted with no router violation. Setup -33.0 ps in shift only (u_tile1 crossbar inputs); func +0.5 ps at SS; 45 pins over the slew limit at SS. Trial 3 of the same script (before trims, tie cells and slew sizing) read -34.2 ps, -1.9 ps of hold and one M2 spacing"
+top-12,rip_top,ECO trial and partial sign-off,27986,,,-33.3,-83.4,,,0,25,top_eco.rst,"rejected second stage on top-11: 39 drivers of pins near the slew limit sized up on extracted parasitics; slew worse (75 pins at SS, worst 0.345 ns against 0.332 ns), so the stage was dropped"

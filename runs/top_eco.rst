@@ -34,12 +34,14 @@ What the ECO does
 In this order, with the routed wires of everything else kept:
 
 1. the 26 delay buffers of the APB test clock branch are removed (the loads
-   move to each buffer's input net);
-2. tile clock trims: delay buffers of about 20 ps at SS ahead of the clock
-   pins of the tiles whose inputs missed setup (counts below);
+   move to each buffer's input net), and an incremental global route starts,
+   taking its routes from the existing wires;
+2. tile clock trims: one delay buffer of about 20 ps at SS ahead of the clock
+   pins of u_tile3, u_tile4, u_tile5 and u_tile7, whose inputs missed setup in
+   trial 3;
 3. the 12 scan hops between the APB side and the core side of the top get
    one BUFx2 each;
-4. an incremental global route gives the wire estimate for the repairs;
+4. the repairs estimate wires from that route;
 5. ``repair_design``; every load more than 20 um from its tie cell gets a tie
    cell of its own; drivers whose output slew is within 20% of the limit are
    sized up (nets that case analysis holds constant in func are skipped by
@@ -70,6 +72,14 @@ Trials
          the new file; its database was discarded.
    3     the first whole ECO without trims, tie cells, slew sizing or scan-hop buffers
          (figures below, sign-off of slack, electrical, clocks, routing and frozen only).
+   4-7   ordering of the netlist edits against the incremental route. Buffers made before
+         the route starts have no route (EST-0005); a global route of the whole top routes
+         only the nets without wires, and the routes taken from wires then missed pins
+         (RSZ-0074); insert_buffer after the route starts crashed in the legaliser until
+         ``detailed_placement`` had set up its grid. Short trial scripts settled the order
+         of step 1 to 4 above. A trial with trims of one buffer at u_tile0, u_tile4, u_tile5 and
+         u_tile6 and two at u_tile1, u_tile3 and u_tile7, and 8 ps of hold margin, left
+         -23.9 ps of hold after repair at u_tile1's crossbar inputs.
    ===== ===================================================================================
 
 .. table:: Sign-off of trial 3 (``--only slack,electrical,clocks,routing,frozen``)
@@ -153,3 +163,33 @@ of the top's cell area, 5.30% in the block), flat timing FAIL (func setup
 -28.6 ps at SS, hold -2.5 ps at FF; shift setup -52.6 ps; it was -210.2 ps
 and -493.2 ps before) and clock skew FAIL (clk 133.7 ps at SS, 86.5 ps at FF;
 shift_clk0 161.0 ps at SS, down from 655.8 ps).
+
+Trial run top-12: a second stage for slew, rejected
+---------------------------------------------------
+
+A second stage read the extracted parasitics of the top-11 database and sized
+up the driver of every pin within 5% of the slew limit at either corner (39
+cells, 67 nets routed again, no router violation). A first version that set a
+fanout limit of 40 on every net and ran ``repair_design`` split 20 nets, and
+its placement estimate fell from -3.2 ps to -124.2 ps of setup; it was
+stopped before routing. The sized version ended worse than top-11 on slew:
+
+::
+
+   fail slew/func/SS: 75 pins over; worst _28269_/A 0.3454 ns (at most 0.32)
+   fail slew/func/FF: 102 pins over; worst _28269_/A 0.3995 ns (at most 0.32)
+   fail setup/shift/SS: -0.033313 ns, xbar1_req_ready[3] to u_tile1/xbar_req_ready[3]; 3 of 8529 endpoints miss
+
+The slew at the far loads of ``net6333`` is set by its wire: the larger
+driver (BUFx16f, SLVT, in place of BUFx10, LVT) and the rerouted net made it
+worse. The stage was dropped from the flow, and the top signs off on the
+top-11 database. The net wants a buffer tree of its own, placed over its
+loads; that is not done.
+
+Final sign-off of run top-11
+----------------------------
+
+With the two rows of ``rip_top_eco`` in ``signoff/pending`` (the u_tile1
+shift inputs and the slew of ``net6333``), the whole run was repeated on the
+top-11 database with ``--record``; its result is in the README and in
+``runs/signoff.csv``.

@@ -1,4 +1,4 @@
-# The routed top after its ECO (flow/rip_top/eco.tcl, then flow/rip_top/eco_slew.tcl): the same limits, modes and budgets
+# The routed top after its ECO (flow/rip_top/eco.tcl): the same limits, modes and budgets
 # as rip_top.toml, on the ECO's database, with what the ECO may not change.
 # the feed points under the bumps are written by the power grid step
 include = ["signoff/rip_top.limits.toml", "flow/rip_top/power_sources.toml", "signoff/power_$power_mode.toml",
@@ -15,13 +15,11 @@ power_mode = "func"
 power_workload = "test=workload"
 # each tile copy counts with the power of this run, the tile after its ECO
 tile_report = "build/signoff_tile_eco/report.json"
-# the ECO's second stage (eco_slew.tcl); "eco" judges the first stage's database
-eco_stage = "eco2"
 
 [files]
 synth = "$results/rip_top/base/1_2_yosys.v"
-odb = "$results/rip_top/$eco_stage/6_final.odb"
-gds = "$results/rip_top/$eco_stage/6_final.gds"
+odb = "$results/rip_top/eco/6_final.odb"
+gds = "$results/rip_top/eco/6_final.gds"
 
 # The ECO sizes, adds and removes buffers and reroutes their nets; registers, ports, pins
 # and the outline stay. Cells may move: the repairs' new and resized cells are legalised.
