@@ -24,3 +24,4 @@ top-10,rip_top,GDS and sign-off,27105,3181,,-80.0,-400.6,-493.2,1,0,95,top_closu
 ci-5,both,detailed placement,,,56.0,,,,,,12,ci-5.rst,.ci/run from a clean clone of a9cac4d with an empty HOME: 3 passed and 0 failed
 top-11,rip_top,ECO and sign-off,27986,3269,,-33.0,-82.4,2.8,,0,45,top_eco.rst,"flow/rip_top/eco.tcl on the top-10 database: APB test clock delay chain removed, four tile clock trims, repair after an incremental global route, 8,784 nets rerouted with no router violation. Setup -33.0 ps in shift only (u_tile1 crossbar inputs); func +0.5 ps at SS; 45 pins over the slew limit at SS. Trial 3 of the same script (before trims, tie cells and slew sizing) read -34.2 ps, -1.9 ps of hold and one M2 spacing"
 top-12,rip_top,ECO trial and partial sign-off,27986,,,-33.3,-83.4,,,0,25,top_eco.rst,"rejected second stage on top-11: 39 drivers of pins near the slew limit sized up on extracted parasitics; slew worse (75 pins at SS, worst 0.345 ns against 0.332 ns), so the stage was dropped"
+ci-6,both,detailed placement,,,56.0,,,,,,15,ci-6.rst,.ci/run from a clean clone of 36af60d with an empty HOME: 3 passed and 0 failed

@@ -193,3 +193,16 @@ With the two rows of ``rip_top_eco`` in ``signoff/pending`` (the u_tile1
 shift inputs and the slew of ``net6333``), the whole run was repeated on the
 top-11 database with ``--record``; its result is in the README and in
 ``runs/signoff.csv``.
+
+The staggered-shift workload was run on the top-11 database as on run top-10,
+with each tile counted from the tile's whole shift run:
+
+::
+
+   signoff run signoff/rip_top_eco.toml --only power,ir -D power_mode=shift \
+     -D "power_workload=test=shift_power +top_scan_length=298" \
+     -D tile_report=build/signoff_tile_eco_shift/report.json -j 3 --out build/signoff_top_eco_shift
+
+   pass 60.2 mW on the run test=shift_power +top_scan_length=298, mode shift, corner TT
+   pass drop/VDD 1.4527 % (at most 1.8), 10.2 mV at clock_repeater_1_17110 (269.298, 14.04)
+   pass drop/VSS 1.4296 % (at most 1.8), 10 mV at clkbuf_1_0_1_clk (202.068, 5.67)

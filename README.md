@@ -41,8 +41,8 @@ top-10 database, signed off whole with `signoff/rip_top_eco.toml` (figures
 below; `runs/top_eco.rst`). The project checks on the final databases (tile-9
 and top-11) were run at `b51b11c` with the parasitics of that sign-off. CI
 (`.ci/run` from a clean clone with an empty HOME) passed on `f19c535` (run
-ci-4) and on `a9cac4d` (run ci-5), 3 passed and 0 failed; the run on this
-session's commits is recorded in `runs/` when it has passed.
+ci-4), on `a9cac4d` (run ci-5) and on `36af60d` (run ci-6), 3 passed and 0
+failed.
 
 WNS and worst hold are sign-off's figures; TNS is the sum of sign-off's
 per-endpoint slack tables (0 where nothing misses).
@@ -54,7 +54,7 @@ per-endpoint slack tables (0 where nothing misses).
 | shift modes, setup | 3.636 ns shift clocks, 100 ps uncertainty | +378.0 ps at SS, +474.7 ps at FF | shift -33.0 ps at SS (TNS -82 ps, three crossbar inputs of u_tile1), shift_aligned +6.3 ps; +137.6 ps at FF (before: -80.0 ps) | tile-9, top-11 sign-off |
 | skew within each clock | 100 ps | 34 ps inside the tile | clk 133.7 ps at SS and 86.5 ps at FF across both levels, shift_clk0 161.0 ps at SS (own script, early against late arrivals with the derates); port-register skew 33.0 ps, clock slew 27 ps (sign-off) | tile-9, top-11 |
 | IR drop | 3% per rail at 1.25x power, shared 0.6% tile and 1.8% top | 0.198% (functional workload) | 1.48% VDD, 1.19% VSS (functional workload, 42.17 mW) | tile-9, top-11 sign-off |
-| IR drop, staggered shift | as above | 0.22% VSS, 0.19% VDD (6.84 mW) | 1.46% VDD, 1.43% VSS (60.15 mW with the tiles) | tile-9, top-10 power and IR, bench `+test=shift_power` |
+| IR drop, staggered shift | as above | 0.22% VSS, 0.19% VDD (6.84 mW) | 1.45% VDD, 1.43% VSS (60.2 mW with the tiles) | tile-9, top-11 power and IR, bench `+test=shift_power` |
 | slew | Liberty and SDC limits | pass | 45 pins over at SS, 84 at FF, worst 0.332 ns and 0.361 ns on one 160-load net (before: 132 pins, 1.30 ns) | tile-9, top-11 sign-off |
 | DRC, LVS | no class beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean, no short (before: one M6 short) | tile-9, top-11 sign-off |
 | port throughput | 140.8 Gb/s per port | 140.8 Gb/s | 140.8 Gb/s | bench `+test=workload` |
