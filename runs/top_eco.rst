@@ -191,8 +191,14 @@ Final sign-off of run top-11
 
 With the two rows of ``rip_top_eco`` in ``signoff/pending`` (the u_tile1
 shift inputs and the slew of ``net6333``), the whole run was repeated on the
-top-11 database with ``--record``; its result is in the README and in
-``runs/signoff.csv``.
+top-11 database with ``--record`` at commit ``36af60d``. It gave the figures of
+the first run to the last digit (setup -32.97 ps, hold +2.84 ps) and ended:
+
+::
+
+   OPEN  slack        71 of 72 items passed
+   OPEN  electrical   13 of 25 items passed
+   SIGNOFF OPEN rip_top_eco (not signed off): 28 passed; open: slack, electrical; not applicable: antenna, rebuilt, faults, record
 
 The staggered-shift workload was run on the top-11 database as on run top-10,
 with each tile counted from the tile's whole shift run:

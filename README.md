@@ -22,7 +22,8 @@ routed database (`signoff/rip_tile_eco.toml`, SIGNOFF PASS in run tile-9). The
 top was routed and streamed to GDS (run top-10, `signoff/rip_top.toml`,
 SIGNOFF OPEN), then repaired by a scripted ECO on the routed database
 (`flow/rip_top/eco.tcl`, run top-11), which has its own sign-off
-configuration, `signoff/rip_top_eco.toml`. There every hold check and every
+configuration, `signoff/rip_top_eco.toml`, whose whole run ends `SIGNOFF OPEN
+rip_top_eco: 28 passed; open: slack, electrical`. There every hold check and every
 setup check in func, capture and shift_aligned pass, with routing, LVS, DRC,
 IR drop, clocks, equivalence, the frozen table and the gate-level runs. Two
 items stay open: setup of -33.0 ps in shift on three crossbar inputs of
