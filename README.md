@@ -38,7 +38,8 @@ that database, signed off with the bench of `89d3812`. Run top-10 was built
 from the scripts of commit `f19c535` (with the tile-8 views up to the
 detailed route and the tile-9 tile from then on) and signed off at `05438e3`
 (SIGNOFF OPEN). Run top-11 is the ECO script of commit `b51b11c` on the
-top-10 database, signed off whole with `signoff/rip_top_eco.toml` (figures
+top-10 database, signed off whole with `signoff/rip_top_eco.toml` at
+`b51b11c` and again with its pending rows at `36af60d` (the same figures,
 below; `runs/top_eco.rst`). The project checks on the final databases (tile-9
 and top-11) were run at `b51b11c` with the parasitics of that sign-off. CI
 (`.ci/run` from a clean clone with an empty HOME) passed on `f19c535` (run
