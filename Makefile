@@ -202,11 +202,17 @@ FINAL_CHECKS := CHECK_STAGE=6_final \
 	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile/parasitics/FF.spef
 
-signoff: $(TILE_ECO_VIEWS) $(TOP_ECO)/6_final.gds
-	-$(MAKE) --no-print-directory signoff-tile
-	-$(MAKE) --no-print-directory signoff-tile-shift
-	-$(MAKE) --no-print-directory signoff-top
-	-$(MAKE) --no-print-directory signoff-top-shift
+# The tile's two runs go beside the top's flow, and the top's two runs side by side.
+TILE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 6
+signoff: $(TILE_ECO_VIEWS)
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
+	$(MAKE) --no-print-directory signoff-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
+	$(MAKE) --no-print-directory top-final; \
+	wait
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) & \
+	$(MAKE) --no-print-directory signoff-top-shift SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) & \
+	wait
 	mkdir -p $(CHECKS)
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS); echo $$? > $(CHECKS)/status
 	@$(PYTHON_EXE) scripts/verdicts.py --checks $(CHECKS)/status build/signoff_tile build/signoff_tile_shift build/signoff_top build/signoff_top_shift

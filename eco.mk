@@ -10,11 +10,12 @@ tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS)
 tile-final-views: $(TILE_ECO_VIEWS)
 
 # The variant's folder starts empty, so the ECO reads copies of the base results.
-$(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl
+$(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_margins.py
 	mkdir -p $(TILE_ECO)
 	cp $(TILE)/6_final.odb $(TILE_ECO)/base_6_final.odb
 	cp $(TILE)/6_final.sdc $(TILE_ECO)/base_6_final.sdc
 	cp $(TILE)/6_final.spef $(TILE_ECO)/base_6_final.spef
+	$(PYTHON_EXE) flow/rip_tile/eco_margins.py $(TILE_ECO)/base_6_final.sdc $(TILE_ECO)/base_6_eco.sdc
 	$(TILE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 # the final report writes no constraints, so the variant's 6_final.sdc is the ECO's copy

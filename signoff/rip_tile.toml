@@ -17,11 +17,12 @@ synth = "$results/rip_tile/base/1_2_yosys.v"
 odb = "$results/rip_tile/eco/6_final.odb"
 gds = "$results/rip_tile/eco/6_final.gds"
 
-# the closure stage swaps threshold flavours of buffers on the routed tile and leaves every wire
+# The closure stage swaps threshold flavours of buffers, repairs the inputs' margins for the
+# top and routes the changed nets again. Registers, the clock tree, ports, pins and the
+# outline stay.
 [frozen]
 start = "$results/rip_tile/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design base_6_final.odb base_6_final.sdc
+load_design base_6_final.odb base_6_eco.sdc
 set block [ord::get_db_block]
 
 # timing before the edits
@@ -52,20 +52,51 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -to [get_ports {cnt_out[352]}] -fields {cap slew} -digits 1
 
+# the cells and their connections after the swaps
+proc snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} layout
+    dict set state [$inst getName] [list $layout [$inst getLocation] $pins]
+  }
+  return $state
+}
+set before [snapshot]
+
 remove_fillers
 source_step_tcl PRE GLOBAL_ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# legalise the resized cells alone
+# The top's sign-off of run top-14 read the crossbar ready inputs of every tile with a window
+# 5 to 22 ps short of their setup at SS plus their hold at FF, once the views carried the
+# derates. The session's constraints (base_6_eco.sdc) ask the link and crossbar inputs for
+# 25 ps of hold and the crossbar ready and count inputs for 30 and 20 ps more setup, and
+# repair works on wires estimated from the routed ones.
+estimate_parasitics -global_routing
+detailed_placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone, so the
+# tile keeps 6 ps of hold margin.
+repair_timing -hold -hold_margin 6 -skip_pin_swap
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# legalise the new and re-laid cells alone
 set locked {}
-set places {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $resized [$inst getName]]} {
-    dict set places [$inst getName] [$inst getLocation]
-  } else {
+  set name [$inst getName]
+  regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} layout
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq $layout} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -74,26 +105,47 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# new wires for each cell whose layout or place changed
+# new wires for each net on a new, re-laid, moved or reconnected cell
 set rewired {}
-dict for {name old_master} $resized {
-  set inst [$block findInst $name]
-  regsub {_ASAP7_75t_.*} $old_master {} old_layout
-  regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} new_layout
-  if {$old_layout eq $new_layout && [$inst getLocation] eq [dict get $places $name]} continue
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {} layout
+  if {[dict exists $before $name] && [dict get $before $name] eq [list $layout [$inst getLocation] $pins]} continue
+  if {![dict exists $before $name]} { incr added }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set rewired [$net getName] $net }
   }
 }
-dict for {name net} $rewired {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+utl::info FLW 873 "$added cells added"
+utl::info FLW 872 "[dict size $rewired] nets with new, re-laid, moved or reconnected cells"
+
+# Routed again from scratch: the detailed router stopped with DRT-1231 (a flop's SE pin
+# without an access point, on a net that was not touched) when only the changed nets had
+# lost their wires (run tile-10). Every signal net loses its wires and gets a new global
+# route; the clock nets keep theirs.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
 }
-utl::info FLW 872 "[dict size $rewired] nets to reroute"
-global_route -end_incremental
-if {[dict size $rewired] > 0} {
+utl::info FLW 875 "$destroyed signal nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -44,8 +44,18 @@ estimate_parasitics -global_routing
 report_state "global route estimate"
 detailed_placement
 
-# slew, capacitance and fanout
-repair_design
+# The wrapper clock's port lies at the west edge and the tree's first buffer 38 um from it, on
+# a net of 31 fF that the port's BUFx2 drove with 0.37 ns of slew (run top-14). A buffer goes
+# next to the port.
+set port [$block findBTerm test_wrck]
+lassign [$port getFirstPinLocation] found port_x port_y
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net [get_nets test_wrck] -buffer_cell BUFx8_ASAP7_75t_SL \
+  -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
+  -buffer_name port_buffer_test_wrck -net_name port_buffer_test_wrck_net
+
+# slew, capacitance, fanout and long wires, as after global route
+repair_design -max_wire_length 150
 
 # repair leaves tie nets alone
 source [file join [file dirname [info script]] tie_split.tcl]
@@ -111,6 +121,29 @@ foreach round {1 2} {
   }
 }
 utl::info FLW 898 "$sized drivers of tile inputs sized up for slew"
+
+# In staggered shift the reset of the tiles leaves core_reset_n's register on phase 0 and
+# reaches u_tile1 on phase 1 with 100 ps of uncertainty, where it missed by 9.2 ps at SS
+# (run top-14); in func the same path has the whole period. The func session does not see
+# that miss, so the cells between the register and the tiles' rst_n go to SLVT, which keeps
+# their layout and wires.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -from [get_cells {core_reset_n$_DFF_P_}] \
+    -to [get_pins u_tile*/rst_n] -group_path_count 8 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_hierarchical] || [string match {core_reset_n*} [get_full_name $cell]]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      replace_cell [$inst getName] $faster
+      incr swapped
+    }
+  }
+}
+utl::info FLW 899 "$swapped cells on the tiles' reset paths to SLVT"
 
 # setup and hold at both corners
 repair_timing -setup -setup_margin 10 -skip_pin_swap

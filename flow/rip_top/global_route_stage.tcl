@@ -74,7 +74,14 @@ report_tns
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repair on global route parasitics at both corners
-repair_design_helper
+# Nets up to 238 um long stayed single on the south band, one at 0.335 ns of slew at SS in
+# sign-off, and the path to test_shift_phase crossed 300 um (run top-14): no wire is left
+# over 150 um.
+set arguments {-verbose -max_wire_length 150}
+foreach {variable flag} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
+  if {[env_var_exists_and_non_empty $variable]} { lappend arguments $flag $::env($variable) }
+}
+repair_design {*}$arguments
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
