@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again
-later, by working concrete cases through it. The table keeps each fault that
-was shown with a failing case, its severity, the fix taken into the
+The design was reviewed against the requirements before implementation, and
+again later, by working concrete cases through it. The table keeps each fault
+that was shown with a failing case, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME`` of the top-level testbench) or
 flow run that covers it. Rows 25 to 31 come from a review of the change to the
-shift clocks and port phases that worked from the requirements and the changed
-plan alone.
+shift clocks and port phases that worked only from the requirements and the
+changed design.
 
 .. list-table::
    :header-rows: 1
@@ -32,24 +32,25 @@ plan alone.
        with a broadcast register after the counters.
      - major
      - Counts leave the counter register with no further register. The
-       reduction tree may have at most two register stages (integration
-       notes).
+       reduction tree may have at most two register stages (Coimbrite-RIP
+       integration notes, section Counter exchange).
      - ``workload``: ``FIGURE event_latency_cycles`` through a tree model
        with two stages
    * - 3
-     - One crossbar ready per port: a head waiting for a busy output stalls
-       the other VCs, and saturation under uniform traffic is near 59%.
+     - With one crossbar ready per port, a head waiting for a busy output
+       stalls the other VCs, and saturation under uniform traffic is near 59%.
      - major
      - Requests, ports and readies per VC. The granted VC's flit follows the
        grant.
      - ``stall``: one output held busy while the other VCs flow
    * - 4
-     - Counted with the PCS's registers the round trip is longer than planned,
-       and two VCs of one-flit packets reach only 0.857 flit per cycle.
+     - Counted with the PCS's registers the round trip is longer than first
+       stated, and two VCs of one-flit packets reach only 0.857 flit per
+       cycle.
      - major
      - Round trip stated with the PCS registers (6 body, 8 head), and the
        number of VCs for line rate derived. The workload uses all four.
-     - ``workload``: ``FIGURE port_gbps``; ``stall``: one VC's rate
+     - ``workload``: ``FIGURE port_gbps``, and ``stall``: one VC's rate
    * - 5
      - A flit's CRC flag is written one cycle after its payload through the
        same entry clock gate, while the write bus carries the next flit, so
@@ -66,11 +67,11 @@ plan alone.
      - critical
      - Two retiming flops per chain. Tiles of phases 1 to 3 take the second
        one when STAGGER is set.
-     - ``shift`` on RTL; ``make scan-check``: flush through every chain of
-       all eight tiles with STAGGER set and clear, run on the placed netlist
-       (passes), not yet on the final one
+     - ``shift`` on RTL, and ``make scan-check``: flush through every chain
+       of all eight tiles with STAGGER set and clear, run on the placed
+       netlist (passes), not yet on the final one
    * - 7
-     - The clk copies of the instruction and the scan enable register sit on
+     - The ``clk`` copies of the instruction and the scan enable register sit on
        a phase-0 chain. The first shift loads scan data into them, a zero
        decodes as FUNC and the tiles capture at full rate.
      - major
@@ -83,8 +84,9 @@ plan alone.
        flit overruns the VC, or a phantom head takes over the open packet, and
        an arrival is never matched.
      - major
-     - Never write into a full VC (drop and count). Every arrival is matched by
-       exactly one departure, closed by its tail, the next head or the drain.
+     - A full VC is never written (the flit is dropped and counted). Every
+       arrival is matched by exactly one departure, closed by its tail, the
+       next head or the drain.
      - ``crc``: errors on vc, head and tail bits, counters and delta sum back
        to zero after the drain
    * - 9
@@ -110,7 +112,7 @@ plan alone.
      - major
      - Only the tile's own event is registered. ``ev_in`` passes through
        buffers.
-     - ``workload`` latency figure; placed timing of the top with the event
+     - ``workload`` latency figure, and placed timing of the top with the event
        feedthrough across four tiles (run top-6, setup met)
    * - 12
      - 768 exchange pins over 80 um send about 306 wires into a south band of
@@ -141,7 +143,7 @@ plan alone.
      - In shift and capture they are clocked from the top's gated clock
        through ``rip_clock_mux``.
      - ``make scan-check`` through every top chain (fails until the top
-       chains are stitched); shift timing of the muxed clock
+       chains are stitched), and shift timing of the muxed clock
    * - 16
      - With STAGGER clear every tile rides phase 0, so the retiming flop to
        tile paths become same-edge paths with up to 100 ps of skew, and only
@@ -149,15 +151,16 @@ plan alone.
      - minor
      - A second shift mode, shift_aligned, is timed and repaired.
      - ``make flat-timing`` at FF in shift and shift_aligned (on placed
-       netlists before hold repair it shows -5.8 ps on the retiming flops;
-       routed timing not yet run)
+       netlists before hold repair it shows -5.8 ps on the retiming flops,
+       and routed timing is not yet run)
    * - 17
      - All four VCs of a tile request free outputs. An allocator with one
        arbiter per output answers four readies, but the tile has one flit
        bus, so three granted flits are lost.
      - major
-     - The allocator grants at most one VC of a tile per cycle (interface
-       rule), checked by an assertion.
+     - The allocator grants at most one VC of a tile per cycle (a rule of
+       Coimbrite-RIP interface, section Crossbar requests and grants), checked
+       by an assertion.
      - every bench run: allocator model and assertion
    * - 18
      - Shifting starts and stops by an asynchronous update carried into
@@ -203,8 +206,8 @@ plan alone.
        area to 2,926 um2, 60% of that core against the 56% target (run
        tile-5).
      - major
-     - The tile is 64.80 um wide and the block 598.86 um (floorplan section
-       of the specification).
+     - The tile is 64.80 um wide and the block 598.86 um (Coimbrite-RIP
+       specification, section Floorplan).
      - runs tile-7 and tile-8, ``make tile-check``
    * - 24
      - The stock tree builder drove the top's branches from the centre to the
@@ -213,10 +216,10 @@ plan alone.
        ``clk`` spread over 955 ps across both levels against 100 ps (run
        top-9).
      - critical
-     - A designed structure after the builder: a driver at each tile clock
-       pin, repeaters every 40 um along the south band, tiles balanced to the
-       latest and the top's registers to their mean (clock tree section of
-       the specification).
+     - A designed structure is added after the builder, with a driver at each
+       tile clock pin, repeaters every 40 um along the south band, tiles
+       balanced to the latest and the top's registers to their mean
+       (Coimbrite-RIP specification, section Clock tree).
      - run top-10, ``physical/clock_skew.sh``
    * - 25
      - The tree builder clones each pair gate beside the far tile of the pair,
@@ -262,8 +265,8 @@ plan alone.
      - minor
      - No change. The tree brings each tile's clock pin plus its view's
        insertion delay to the mean of the top's registers within 10 ps
-       (clock tree section of the specification), so that mean stands for
-       the tile registers too.
+       (Coimbrite-RIP specification, section Clock tree), so that mean stands
+       for the tile registers too.
      - flat timing on the tiles' link inputs, sign-off clocks
    * - 29
      - The phase of a tile's ports is a requirement on the PCS and crossbar,
@@ -271,10 +274,10 @@ plan alone.
        relate a port only to a clock pin of the block, so the staggered-shift
        timing model cannot state which phase a port belongs to.
      - minor
-     - The integration notes give the phase of every port group, and the
-       staggered-shift constraints of the block are handed off with the
-       model.
-     - integration notes, hand-off file list
+     - Coimbrite-RIP integration notes give the phase of every port group
+       (section Clocks and shift phases), and the staggered-shift constraints
+       of the block are handed off with the model.
+     - Coimbrite-RIP integration notes, section Hand-off views
    * - 30
      - In aligned shift every gate pulses on the same core edge, so every
        chain crossing between a tile and the top is a same-edge hold path at
@@ -304,6 +307,6 @@ plan alone.
      - The return to FUNC is followed by all three functional resets in a set
        order, ``apb_rst_n`` released first and ``rst_n`` last, with
        ``cnt_rst_n`` held until the tiles' drain has passed the exchange
-       (specification, Return from a test mode).
+       (Coimbrite-RIP specification, section Return from a test mode).
      - ``test_exit``: shift, capture, FUNC, the resets in order, an APB
        access and traffic in the first cycle after each reset ends

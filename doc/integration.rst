@@ -9,11 +9,11 @@ group. What is seen at its ports is specified in the interface manual
 (Coimbrite-RIP interface), and its structure, sizes and margins in the
 specification (Coimbrite-RIP specification).
 
-The figures in this manual are those of the final databases, the tile after
-its closure stage (run tile-9) and the top after its closure stage (run
-top-14). The tile is
-signed off. The top is not, because its sign-off ends OPEN with two items,
-which section `Known risks`_ lists with the rest.
+The figures in this manual are those of the final databases, which are the
+tile after its closure stage (run tile-9) and the top after its closure stage
+(run top-14). The tile is signed off. The top is not, because its sign-off
+ends OPEN with two items, which are listed with the other risks in section
+`Known risks`_.
 
 
 Placement
@@ -111,8 +111,9 @@ grid above the feed points must come out of the chip's own budget.
                                       (VSS)
    ================ ======== ======== ============================================
 
-The run record ``runs/ir.rst`` gives the figures of each level, the top's
-drop at every tile and the maps, and says how the levels are combined.
+The IR drop run record (Static IR drop of both workloads) gives the figures
+of each level, the top's drop at every tile and the maps, and says how the
+levels are combined.
 
 
 Clocks and shift phases
@@ -235,9 +236,9 @@ input setup and output hold, the early one for input hold and output setup).
 
 Run top-14 was signed off with these constraints. The sign-off sdc check
 reads the budgets of tiles 1 to 6 as counted from the mean clock arrival and
-fails them, which stands in ``signoff/pending`` as a fault of the command,
-and ``make shift-budgets`` holds every such port to its budget at SS, TT and
-FF with the insertion taken out.
+fails them. That failure stands in ``signoff/pending`` as a fault of the
+command, and ``make shift-budgets`` holds every such port to its budget at SS,
+TT and FF with the insertion taken out.
 
 
 Test access
@@ -365,8 +366,8 @@ that shows it.
      - Staggered phases spread the shift edges. The block draws 60.54 mW in
        staggered shift against 42.48 mW in func, and its drop stays within
        the limit in both.
-     - ``runs/ir.rst``, 1.731% on VDD at workload power against 2.4%. Met for
-       static drop
+     - IR drop run record (Static IR drop of both workloads), 1.731% on VDD
+       at workload power against 2.4%. Met for static drop
 
 The top's items stand in ``signoff/pending`` with their figures:
 

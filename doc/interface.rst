@@ -4,10 +4,9 @@ Coimbrite-RIP interface
 Coimbrite-RIP is one input group of a 64-port dragonfly switch. It takes eight
 flit links from the PCS, checks and buffers their flits, routes each packet to a
 minimal or a nonminimal switch output, and presents requests and flits to the
-crossbar allocator. This manual gives what is seen at the ports and the
-registers of the two levels, ``rip_top`` and ``rip_tile``. Every port is
-sampled or launched on the rising edge of ``clk`` unless a table says
-otherwise.
+crossbar allocator. The block has two levels, ``rip_top`` and ``rip_tile``.
+Every port is sampled or launched on the rising edge of ``clk`` unless a table
+says otherwise.
 
 Cycles are counted in ``clk`` periods. Cycle *n* ends on the rising edge that
 registers the values presented in it. "In cycle *n*" means that a signal has
@@ -30,7 +29,7 @@ the number of scan chains in one tile and ``T`` = 6 the number of top chains
    link{i}_vc         in    2     virtual channel of the flit
    link{i}_head       in    1     first flit of a packet
    link{i}_tail       in    1     last flit of a packet (a one-flit packet has both)
-   link{i}_data       in    128   payload; a head carries the destination group
+   link{i}_data       in    128   payload, with the destination group in a head
    link{i}_crc        in    32    CRC-32 of the flit (`Flit check`_)
    link{i}_credit     out   4     one returned credit for VC *v* when bit *v* is 1
    link{i}_up         out   1     the tile is running and accepts flits
@@ -124,19 +123,18 @@ from the mean clock arrival at the port registers. ``test_shift_phase`` has
 
 In the shift modes the scan ports and ``test_scan_run`` are timed with 1 ns of
 external delay against the ``clk`` edge that opens phase 0. The link and
-crossbar ports keep their budgets, counted from the shift phase of their tile:
-with STAGGER set, the ports of tile *i* are on phase min(*i*, 7-*i*), and the
+crossbar ports keep their budgets, counted from the shift phase of their tile.
+With STAGGER set, the ports of tile *i* are on phase min(*i*, 7-*i*), and the
 PCS and crossbar registers at those ports must be clocked on the same phase.
 With STAGGER clear every port is on phase 0. The exchange ports stay on phase 0
 in both. For phases 1 to 3 the port registers lie only inside the tiles, so the
 budget counts from the tile's clock pin plus the insertion delay that the
-tile's timing view gives at that corner. ``test_scan_run`` changes only
-with the scan data at that edge, three core cycles before it is sampled. In
-the test modes the APB registers run on the gated core clock, so the tester
-holds the APB inputs steady and does not strobe the APB outputs. No APB
-transfer may be in progress when a test instruction is loaded. In func and
-capture the scan ports carry no data and are timed with 250 ps, as the
-tile's are.
+tile's timing view gives at that corner. ``test_scan_run`` changes only with
+the scan data at that edge, three core cycles before it is sampled. In the test
+modes the APB registers run on the gated core clock, so the tester holds the
+APB inputs steady and does not strobe the APB outputs. No APB transfer may be
+in progress when a test instruction is loaded. In func and capture the scan
+ports carry no data and are timed with 250 ps, as the tile's are.
 
 
 Flits and packets
@@ -180,7 +178,7 @@ state until the next ``rst_n``. The tile never overwrites a buffered flit.
 
 A VC is open at the input from an accepted head without tail to the next
 accepted tail. A body or tail flit that arrives on a VC that is not open is
-discarded: it is counted in ``DISCARDS``, makes no request and no event, and
+discarded. It is counted in ``DISCARDS``, makes no request and no event, and
 frees its entry, with its credit, once it reaches the front of its VC. All
 following non-head flits of that VC are discarded in the same way up to the
 next head. A head that is dropped as an overrun closes the VC at the input, so
@@ -234,7 +232,7 @@ own packet, and an output that is busy holds up only the VCs that want it.
 VC *v* is granted in a cycle in which both ``xbar{i}_req_valid[v]`` and
 ``xbar{i}_req_ready[v]`` are high. The allocator must grant at most one VC of
 a tile in any cycle. ``xbar{i}_req_ready`` is ignored on a VC that is not
-requesting. A grant is final: the granted flit is presented on the crossbar
+requesting. A grant is final. The granted flit is presented on the crossbar
 flit ports in the next cycle, with ``xbar{i}_valid`` high for exactly one
 cycle, and ``link{i}_credit[v]`` is high in that same cycle.
 
@@ -304,8 +302,9 @@ one-flit head that follows a packet with a lost tail closes two packets at
 once. Due departures go to the event register one per cycle, in order,
 directly when nothing waits and otherwise through a queue of four entries. The
 queue cannot overflow. A flit closes two packets only when its VC has an open
-packet, and at most four VCs have one, so the backlog never exceeds four. Every reported arrival is matched by exactly
-one reported departure of the same port.
+packet, and at most four VCs have one, so the backlog never exceeds four.
+Every reported arrival is matched by exactly one reported departure of the
+same port.
 
 An event register that loads at edge *e* reaches the top event register at
 *e*\ +1, the own delta register (on ``xchg_delta_out``) at *e*\ +2, the
@@ -350,25 +349,25 @@ Configuration registers
 APB transfers are 32 bits wide and word aligned. Bits that a register does not
 define read as zero and ignore writes. A transfer to an address that is not
 listed, a read of the broadcast space, a transfer with ``apb_paddr[1:0]`` not
-zero, and any transfer while the core is in reset end with
-``apb_pslverr`` high and have no effect. So does a tile read that is not
-answered within seven ``clk`` cycles. Every tile answers its reads, also at
-the edges of ``rst_n``, so this time-out guards against a fault and is not
-reached in operation. A write to a read-only register
-completes without error and has no effect. Every transfer is carried into the
-``clk`` domain and back, and takes four wait states at 100 MHz.
+zero, and any transfer while the core is in reset end with ``apb_pslverr`` high
+and have no effect. So does a tile read that is not answered within seven
+``clk`` cycles. Every tile answers its reads, also at the edges of ``rst_n``,
+so this time-out guards against a fault and is not reached in operation. A
+write to a read-only register completes without error and has no effect. Every
+transfer is carried into the ``clk`` domain and back, and takes four wait
+states at 100 MHz.
 
 .. table:: Top registers
 
-   ================= ======== ====== ===== ============================================
-   address           name     access reset meaning
-   ================= ======== ====== ===== ============================================
-   0x0000            ID       RO     --    0x52495001
-   0x0004            ADAPTIVE RW     0     bit 0 enables nonminimal routing
-   0x0008            THRESHOLD RW    0     bits 5:0, the count above which the minimal
-                                           output counts as congested
-   0x0400 + 4k       COUNT    RO     0     bits 9:0, counter of output *k* (k < 64)
-   ================= ======== ====== ===== ============================================
+   ================= ========= ====== ===== ============================================
+   address           name      access reset meaning
+   ================= ========= ====== ===== ============================================
+   0x0000            ID        RO     --    0x52495001
+   0x0004            ADAPTIVE  RW     0     bit 0 enables nonminimal routing
+   0x0008            THRESHOLD RW     0     bits 5:0, the count above which the minimal
+                                            output counts as congested
+   0x0400 + 4k       COUNT     RO     0     bits 9:0, counter of output *k* (k < 64)
+   ================= ========= ====== ===== ============================================
 
 The tile of index *t* answers at ``0x8000 + 0x1000 t``. Its registers are
 16 bits wide, at a word offset W, so at byte address ``0x8000 + 0x1000 t +
@@ -385,7 +384,7 @@ The tile of index *t* answers at ``0x8000 + 0x1000 t``. Its registers are
    0x003       DISCARDS       RC     0     non-head flits on a VC with no open packet
    0x004       ROUTE_MISSES   RC     0     heads whose minimal entry was not valid
    0x005       NONMIN         RC     0     heads routed to a nonminimal output
-   0x100 + e   ROUTE          RW     0     entry *e* (e < ``ROUTE_TABLE_DEPTH``): bits
+   0x100 + e   ROUTE          RW     0     entry *e* (e < ``ROUTE_TABLE_DEPTH``), bits
                                            5:0 minimal port, bit 6 adaptive-allowed,
                                            bit 7 valid
    =========== ============== ====== ===== ==============================================
@@ -436,15 +435,14 @@ synchronously, except for the wrapper instruction register, which
 
 ``cnt_rst_n`` acts three ``clk`` edges after its pin and must be held low for
 at least four cycles. ``rst_n`` must be held low for at least 64 ``clk``
-cycles. The tiles see it
-three ``clk`` edges after the pin, through a two-stage synchronizer and a
-register. The drain ends within 40 cycles of the tiles seeing the reset, and
-its last departure reaches ``xchg_delta_out`` within two more. A flit presented
-on a link while ``link{i}_up`` is low is ignored. A flit that is already in the
-link input register when the tile first sees the reset is accepted and
-drained. A grant made in the first cycle of the reset is still honoured with
-its flit, and its credit is returned while ``link{i}_up`` is low. The PCS
-ignores credits while ``link{i}_up`` is low. After ``rst_n`` rises,
+cycles. The tiles see it three ``clk`` edges after the pin, through a two-stage
+synchronizer and a register. The drain ends within 40 cycles of the tiles
+seeing the reset, and its last departure reaches ``xchg_delta_out`` within two
+more. A flit presented on a link while ``link{i}_up`` is low is ignored. A flit
+that is already in the link input register when the tile first sees the reset
+is accepted and drained. A grant made in the first cycle of the reset is still
+honoured with its flit, and its credit is returned while ``link{i}_up`` is low.
+The PCS ignores credits while ``link{i}_up`` is low. After ``rst_n`` rises,
 ``link{i}_up`` rises within eight cycles and ``link{i}_credit`` is 4'b1111 in
 the first three cycles in which ``link{i}_up`` is high. A flit may then be
 presented in the cycle after the first credit.
@@ -473,9 +471,9 @@ The wrapper instruction register (WIR) is three bits wide and shifts from
    ========== ======== ==========================================================
    WIR[1:0]   name     effect
    ========== ======== ==========================================================
-   00, 11     FUNC     functional clocks; scan enable low
-   01         SHIFT    scan enable high; shift periods while ``test_scan_run``
-   10         CAPTURE  scan enable low; each update opens every clock gate for
+   00, 11     FUNC     functional clocks, scan enable low
+   01         SHIFT    scan enable high, shift periods while ``test_scan_run``
+   10         CAPTURE  scan enable low, each update opens every clock gate for
                        exactly two ``clk`` cycles
    ========== ======== ==========================================================
 
@@ -493,13 +491,13 @@ Shift
 
 In SHIFT a divider in the ``clk`` domain counts periods of four core cycles.
 Shift phase *p* (``shift_clk0`` to ``shift_clk3``) rises on core edge *p* of
-the period. ``test_shift_phase`` is high in the core cycle that phase 0
-opens, in every period of SHIFT whether the period is issued or not, and is
-low in FUNC and CAPTURE. ``test_scan_run`` is sampled at the core edge that ends the cycle two
-cycles after the one in which ``test_shift_phase`` is high. If it is high
-there, all four phases of the next period are issued, otherwise none, so
-every tile always receives whole periods and the same number of shifts.
-CAPTURE is loaded only while ``test_scan_run`` holds shifting stopped.
+the period. ``test_shift_phase`` is high in the core cycle that phase 0 opens,
+in every period of SHIFT whether the period is issued or not, and is low in
+FUNC and CAPTURE. ``test_scan_run`` is sampled at the core edge that ends the
+cycle two cycles after the one in which ``test_shift_phase`` is high. If it is
+high there, all four phases of the next period are issued, otherwise none, so
+every tile always receives whole periods and the same number of shifts. CAPTURE
+is loaded only while ``test_scan_run`` holds shifting stopped.
 
 With STAGGER set, tile *i* rides phase min(*i*, 7-*i*) and the top rides phase
 0. With STAGGER clear, every tile and the top ride phase 0. The scan inputs
@@ -570,7 +568,7 @@ east and west edges.
 ``cnt``, ``cfg``, ``ev`` and ``rd`` pass through the tile on buffers alone, so
 the top needs no channel between tiles. Only the tile's own 14-bit event, its
 count register and its copy of the configuration bus are registered. Tiles
-are chained from the centre outwards: tile 3 (west) and tile 4 (east) connect
+are chained from the centre outwards. Tile 3 (west) and tile 4 (east) connect
 to the top, and the outermost tiles, 0 and 7, tie ``ev_in`` and ``rd_in`` to
 zero. The top's event bus from the west is therefore ``{tile 0, tile 1,
 tile 2, tile 3}``, tile 3 in bits 13:0, and from the east ``{tile 7, tile 6,
@@ -597,7 +595,7 @@ tile 5, tile 4}``.
    bits    field
    ======= ==========================================================
    0       answer valid
-   1       error: no register at W
+   1       error, no register at W
    17:2    read data
    ======= ==========================================================
 

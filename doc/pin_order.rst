@@ -10,12 +10,12 @@ of the block is placed on the track nearest to the matching pin of its own
 tile, so the PCS and the crossbar see each tile's bus directly above or below
 that tile.
 
-The positions below are from the rip_top database of run top-11. The pin list
-written from run top-14 holds the same positions, since the floorplan places
-the pins and neither run changed it.
-``doc/pin_list.csv`` lists every signal pin with its direction, layer, edge
-and centre, and is written from the final database by ``make pin-list``. Where
-the two differ, the list holds.
+The pin list (``doc/pin_list.csv``) gives every signal pin with its
+direction, layer, edge and centre, and is written from the final database by
+``make pin-list``. The positions below are from the rip_top database of run
+top-11. The pin list written from run top-14 holds the same positions, since
+the floorplan places the pins and neither run changed it. Where the two
+differ, the list holds.
 
 .. table:: Tile outlines
 
@@ -130,7 +130,7 @@ West edge
 The APB and test pins are on the west edge on M4 and M6, alternating between
 the two layers. The APB group lies in the north band, from y = 85.644 um to
 y = 95.248 um, and the test group in the south band, from y = 0.300 um to
-y = 12.444 um. ``doc/pin_list.csv`` gives each position.
+y = 12.444 um. The pin list gives each position.
 
 
 Supply pins

@@ -12,11 +12,11 @@ The group is built in ASAP7 for a core clock of 1.1 GHz (0.909 ns) at the slow
 corner (SS, 0.63 V, 100 C). It is one hardened tile, ``rip_tile``, placed eight
 times in a row, and a top level, ``rip_top``, that holds the contention
 counters, configuration, clock control and test access between the fourth and
-fifth tile. There are no memory macros: every store is made of flip-flops.
+fifth tile. There are no memory macros, and every store is made of flip-flops.
 
-What is seen at the ports and registers is specified in the interface manual
-(Coimbrite-RIP interface). This document gives the structure, the sizes and
-margins and how they were derived.
+The ports and registers are specified in the interface manual
+(Coimbrite-RIP interface). The structure, sizes and margins are derived
+below.
 
 
 Levels and clocks
@@ -56,9 +56,9 @@ mode.
    mode           meaning
    ============== ================================================================
    func           functional operation, WIR holds FUNC
-   shift          staggered scan shift: tile pairs on phases 0 to 3
-   shift_aligned  scan shift with STAGGER clear: every tile on phase 0
-   capture        at-speed capture: two ``clk`` cycles through every clock gate
+   shift          staggered scan shift, tile pairs on phases 0 to 3
+   shift_aligned  scan shift with STAGGER clear, every tile on phase 0
+   capture        at-speed capture, two ``clk`` cycles through every clock gate
    ============== ================================================================
 
 The two shift modes are timed apart. Staggering gives the IR-drop case, and
@@ -83,9 +83,9 @@ for heads.
    B       flit written into its VC buffer entry, CRC stage 1 (XOR tree of the
            132-bit message to a 32-bit syndrome, registered)
    C       CRC compare, the flag written into a flop of its own beside the entry
-   R1      head only, in parallel with B: route table read at the destination
-           group (minimal entry) and at the LFSR index (candidate entry), arrival
-           event
+   R1      route table read at the destination group (minimal entry) and at
+           the LFSR index (candidate entry), arrival event, for heads only and
+           in parallel with B
    R2      64:1 muxes of the registered count vector for both ports
    R3      selector, {port, nonmin, minimal port} stored beside the head's entry
    Q       per-VC request registers
@@ -172,7 +172,7 @@ compare as follows.
 The bound of 8 cycles is met at e+5 inside the group, and at e+8 for other
 groups when the reduction tree has at most two register stages. The top event
 register is the one register stage of wire between the centre and the end
-tiles: u_tile0's event crosses four tiles of feedthrough in one cycle.
+tiles. The event of u_tile0 crosses four tiles of feedthrough in one cycle.
 
 
 Credit round trip
@@ -334,7 +334,7 @@ routing (run top-7).
    ================ =================== =====================================================
    item             size                derivation
    ================ =================== =====================================================
-   tile             64.80 x 83.16 um    placed cells at 56% of the core; 1,200 sites by
+   tile             64.80 x 83.16 um    placed cells at 56% of the core, 1,200 sites by
                     (5,389 um2)         308 rows
    north band       5.4 um (20 rows)    link port buffers and the APB bus, 87 wires over
                                         250 um on the horizontal layers
@@ -347,7 +347,7 @@ routing (run top-7).
    ================ =================== =====================================================
 
 The tile's height follows from the strip. Its width then follows from its area.
-The first outline was sized from the estimate: 21,000 cells of about
+The first outline was sized from the estimate, in which 21,000 cells of about
 0.134 um2 on average (flops about a fifth of the cells and half of the area)
 fill 2,816 um2, which is 56% of a 60.48 um wide tile. Scan flops, port
 buffers and taps brought the placed cell area to 2,926 um2 (run tile-5), 60%
@@ -377,8 +377,8 @@ need 43 um of the centre region's 64.
 The exchange pins determine the centre region's width. If they spread beyond
 it, the wires of the tiles next to the centre must turn inwards in the south
 band together with the scan and clock spine, and the band overflows. The
-north band carries the APB bus across the west half. 87 wires over about
-150 usable tracks in 5.4 um leave room for the link port buffers on M2.
+north band carries the APB bus across the west half, and its 87 wires over
+about 150 usable tracks in 5.4 um leave room for the link port buffers on M2.
 
 
 Power grid
@@ -446,7 +446,6 @@ after the builder then shapes the structure:
 * The clock control registers stay on the builder's tree of the ungated
   clock. Several of them drive ports, so any that is more than 20 ps early
   against the top's registers gets delay buffers.
-
 * The APB clock mux takes the top's gated clock as its test-mode input. That
   input is taken off the net before the builder runs, because the builder
   takes it for a macro sink whose latency it cannot trace and balances it
@@ -479,8 +478,8 @@ Size
 ----
 
 The requirements estimate 21,000 cells per tile and 15,000 at the top, about
-183,000 cells in all. The route table is the main size lever: each entry adds 8
-flip-flops and two taps of the two read muxes. ``ROUTE_TABLE_DEPTH`` may lie
+183,000 cells in all. The route table is the main size lever. Each entry adds
+8 flip-flops and two taps of the two read muxes. ``ROUTE_TABLE_DEPTH`` may lie
 between 64 and 256 and is chosen after the first synthesis to come nearest
 21,000 cells per tile, without padding or cutting function.
 
@@ -488,11 +487,23 @@ between 64 and 256 and is chosen after the first synthesis to come nearest
 Timing budgets
 --------------
 
-The block's port budgets are the requirements' (links 320 ps, crossbar
-410 ps, exchange 500 ps, APB and wrapper 4 ns, scan 1 ns in shift), counted
-from the mean clock arrival at the port registers. The usable logic time in
-one core cycle is about 760 ps after the 27 ps uncertainty, 5% OCV,
-clock-to-output and setup.
+The block's port budgets are those of the requirements, counted from the
+mean clock arrival at the port registers.
+
+.. table:: Block port budgets
+
+   ================ ==========
+   ports            budget
+   ================ ==========
+   links            320 ps
+   crossbar         410 ps
+   exchange         500 ps
+   APB and wrapper  4 ns
+   scan, in shift   1 ns
+   ================ ==========
+
+The usable logic time in one core cycle is about 760 ps after the 27 ps
+uncertainty, 5% OCV, clock-to-output and setup.
 
 The tile's own budgets are derived from the block's. Its delays count from its
 own mean clock arrival, which the top's tree lines up with the top's, so a
