@@ -9,13 +9,13 @@ WORK := $(CURDIR)/$(BUILD)
 TILE := $(BUILD)/results/asap7/rip_tile/base
 TOP := $(BUILD)/results/asap7/rip_top/base
 
-# The platform overwrites a design's list, so this one goes on the command line.
-# DFFHQx4 is barred because it has no scan twin.
+# the platform replaces a design's own list, so this one is passed on the command line
+# DFFHQx4 is barred because it has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 TILE_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_tile/config.mk
-# the top is built on the views of the tile after its ECO
+# top on the ECO tile views
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_top/config.mk TILE_VIEWS=$(WORK)/results/asap7/rip_tile/eco
 
 RTL := $(wildcard rtl/*.v)
@@ -50,7 +50,7 @@ $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb scripts/scan_stitch.tcl flow/place_
 
 tile-views: $(TILE_VIEWS)
 
-# setup at the slow corner and hold at the fast one, ideal clocks and placement parasitics
+# placed timing
 tile-timing: $(TILE)/3_place.odb
 	$(TILE_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/place_timing.tcl RUN_LOG_NAME_STEM=3_place_timing run
 
@@ -108,7 +108,7 @@ top-bumps: $(TOP)/2_floorplan.odb
 top-scan-report: $(TOP)/2_floorplan.odb
 	cp $(BUILD)/reports/asap7/rip_top/base/scan_off_chain.rpt runs/top_scan_off_chain.rpt
 
-# flow part of continuous integration
+# ci flow checks
 ci: tile-place top-synth
 	$(MAKE) --no-print-directory tile-check
 	! $(MAKE) --no-print-directory tile-check SETTINGS='MAX_ROUTING_LAYER=M7'
@@ -118,7 +118,7 @@ ci: tile-place top-synth
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
-# clock tree, routing and sign-off of both levels
+# clock tree, routing and sign-off
 .PHONY: tile-cts tile-grt tile-route tile-finish top-cts top-grt top-route top-finish tile-final-image
 .PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift
 
@@ -143,7 +143,8 @@ $(TILE)/6_final.gds: $(TILE)/5_route.odb
 	$(TILE_FLOW) do-finish
 	$(TILE_FLOW) do-gds
 
-# views of the routed tile, one corner a session so that the fast view keeps its own clock-to-output
+# tile views
+# each corner runs in its own session so that the fast view keeps its own clock-to-output
 $(TILE_VIEWS) &: $(TILE)/6_final.gds scripts/tile_views.tcl
 	grep -v -e '^set_driving_cell' -e '^set_input_delay' -e '^set_output_delay' $(TILE)/6_final.sdc > $(TILE)/6_views.sdc
 	$(TILE_FLOW) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_slow run
@@ -175,8 +176,8 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb $(TILE_ECO)/6_final.gds
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
 
-# Sign-off runs in a folder of their own for each level and workload. The top's levels check
-# reads the tile's whole run, and each tile copy counts with the tile's power in that workload.
+# sign-off runs, one folder per level and workload
+# the top reads the tile run of the same workload for its levels check and tile power
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORD ?=
 TILE_SHIFT_WORKLOAD := -D power_mode=shift -D workload_name=_shift -D power_workload="test=shift_power +scan_length=300"
@@ -195,14 +196,14 @@ signoff-top: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
 signoff-top-shift: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
 	$(SIGNOFF) run signoff/rip_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(TOP_SHIFT_WORKLOAD) --out build/signoff_top_shift
 
-# both levels from a clean checkout, both workloads, then the project checks on the final
-# databases with the parasitics that sign-off extracted; a failing run does not stop the rest
+# project checks on the final databases
 FINAL_CHECKS := CHECK_STAGE=6_final \
 	CHECK_TOP_SPEF_SLOW=build/signoff_top/parasitics/SS.spef CHECK_TOP_SPEF_FAST=build/signoff_top/parasitics/FF.spef \
 	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile/parasitics/FF.spef
 
-# The tile's two runs go beside the top's flow, and the top's two runs side by side.
+# full sign-off
+# a failing run does not stop the others, and the verdicts are collected at the end
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 6
 signoff: $(TILE_ECO_VIEWS)
@@ -217,9 +218,8 @@ signoff: $(TILE_ECO_VIEWS)
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS); echo $$? > $(CHECKS)/status
 	@$(PYTHON_EXE) scripts/verdicts.py --checks $(CHECKS)/status build/signoff_tile build/signoff_tile_shift build/signoff_top build/signoff_top_shift
 
-# project checks beside sign-off: scan shift, four-state reset, flat timing, physical targets
-# Each reads the databases of CHECK_STAGE (3_place now, 6_final once routed); the SPEF
-# variables stay empty until extracted parasitics exist.
+# project checks
+# the spef variables stay empty until sign-off has extracted parasitics
 .PHONY: checks check-netlists scan-check scan-check-negative xcheck xcheck-negative
 .PHONY: flat-timing flat-timing-negative physical-check physical-check-negative clock-skew clock-skew-negative
 .PHONY: shift-budgets shift-budgets-negative
@@ -246,8 +246,7 @@ checks:
 	done; \
 	exit $$status
 
-# The databases are read as they stand and never named as prerequisites, so
-# that a check does not start the flow of either level.
+# the databases are not prerequisites, so that a check does not start the flow
 check-netlists:
 	mkdir -p $(CHECKS)/netlist
 	NETLIST_DB=$(CHECK_TILE_ODB) NETLIST_OUT=$(CHECK_TILE_NETLIST) $(OPENROAD) -exit -no_init tests/scan/write_netlist.tcl
@@ -256,7 +255,7 @@ check-netlists:
 scan-check: check-netlists
 	tests/scan/scan_check.sh $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS) $(CHECKS)/scan
 
-# tile chain 0 stated one flop longer than stitched must fail
+# tile chain 0 stated one flop long
 scan-check-negative: check-netlists
 	mkdir -p $(CHECKS)/scan_negative
 	awk '$$1 == "chain" && $$2 == 0 { $$3 = $$3 + 1 } { print }' $(CHECK_TILE_CHAINS) > $(CHECKS)/scan_negative/scan_chains.rpt
@@ -266,14 +265,14 @@ scan-check-negative: check-netlists
 xcheck:
 	tests/xcheck/xcheck.sh $(CHECKS)/xcheck
 
-# a power-up without rst_n must leave control outputs unknown
+# power-up without rst_n
 xcheck-negative:
 	! tests/xcheck/xcheck.sh $(CHECKS)/xcheck_negative +omit_rst_n
 
 flat-timing: check-netlists
 	THREADS=$(CHECK_THREADS) tests/flat_timing/flat_timing.sh $(CHECKS)/flat $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SPEF)
 
-# constraints with the clock alone leave the ports unconstrained
+# constraints with the clock alone
 flat-timing-negative: check-netlists
 	mkdir -p $(CHECKS)/flat_negative
 	! ASAP7_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
@@ -286,7 +285,7 @@ flat-timing-negative: check-netlists
 physical-check:
 	PHYS_TILE_ODB=$(CHECK_TILE_ODB) PHYS_TOP_ODB=$(CHECK_TOP_ODB) $(OPENROAD) -exit -no_init tests/physical/physical.tcl
 
-# u_tile0 moved 10 um west widens its channel past the limit
+# u_tile0 moved 10 um west
 physical-check-negative:
 	mkdir -p $(CHECKS)/physical_negative
 	CASE_DB=$(CHECK_TOP_ODB) CASE_OUT=$(CHECKS)/physical_negative/rip_top.odb $(OPENROAD) -exit -no_init tests/cases/widen_channel.tcl
@@ -296,19 +295,19 @@ physical-check-negative:
 clock-skew: check-netlists
 	THREADS=$(CHECK_THREADS) tests/physical/clock_skew.sh $(CHECKS)/skew $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SPEF)
 
-# without parasitics the clocks have no tree to judge
+# no parasitics, so no tree
 clock-skew-negative: check-netlists
 	! THREADS=$(CHECK_THREADS) tests/physical/clock_skew.sh $(CHECKS)/skew_negative $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 
-# The staggered-shift budgets of tiles 1 to 6 count from the tile's clock pin plus its view's
-# insertion, which sign-off's sdc check reads as counted from the mean arrival. This reads the
-# constraints as sign-off applied them at each corner and takes the insertion back out.
+# staggered-shift budgets
+# sign-off reads the budgets of tiles 1 to 6 as counted from the mean arrival, although they count
+# from the tile clock pin plus the view's insertion, so this check takes the insertion back out
 CHECK_SHIFT_TIMING ?= build/signoff_top/timing/shift
 
 shift-budgets: check-netlists
 	$(PYTHON_EXE) tests/budgets/shift_budgets.py $(TILE_ECO) $(CHECK_SHIFT_TIMING) $(CHECK_TOP_NETLIST)
 
-# one crossbar input of u_tile1 with no budget left must fail
+# u_tile1 crossbar input without budget
 shift-budgets-negative: check-netlists
 	rm -rf $(CHECKS)/budgets_negative
 	for corner in SS TT FF; do \
@@ -320,7 +319,7 @@ shift-budgets-negative: check-netlists
 	  > $(CHECKS)/budgets_negative/report.txt
 	grep 'SS input -max xbar1_req_ready\[1\]' $(CHECKS)/budgets_negative/report.txt
 
-# continuous integration: bench, mutants, flow through placement, early sign-off
+# continuous integration
 .PHONY: test
 test:
 	scripts/test.sh

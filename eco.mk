@@ -1,4 +1,4 @@
-# closure stage of the tile, on its routed database: tile-final
+# tile closure stage
 TILE_ECO := $(BUILD)/results/asap7/rip_tile/eco
 TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco
 TILE_ECO_VIEWS := $(TILE_ECO)/rip_tile.lef $(TILE_ECO)/rip_tile_slow.lib $(TILE_ECO)/rip_tile_typical.lib $(TILE_ECO)/rip_tile_fast.lib
@@ -9,7 +9,7 @@ tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS)
 
 tile-final-views: $(TILE_ECO_VIEWS)
 
-# The variant's folder starts empty, so the ECO reads copies of the base results.
+# the variant folder starts empty, so the ECO works on copies of the base results
 $(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_margins.py
 	mkdir -p $(TILE_ECO)
 	cp $(TILE)/6_final.odb $(TILE_ECO)/base_6_final.odb
@@ -29,7 +29,7 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/6_final.gds scripts/tile_views.tcl
 	$(TILE_ECO_FLOW) CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_typical run
 	$(TILE_ECO_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_fast run
 
-# closure stage of the top, on its routed database: top-final
+# top closure stage
 TOP_ECO := $(BUILD)/results/asap7/rip_top/final
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=final
 

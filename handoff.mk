@@ -1,4 +1,4 @@
-# hand-off inputs: the final databases of both levels and the parasitics that sign-off extracted
+# hand-off inputs
 HANDOFF_RUN ?= top-14
 HANDOFF_TOP_DB ?= $(TOP_ECO)
 HANDOFF_TILE_DB ?= $(TILE_ECO)
@@ -11,7 +11,8 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS ?= 3
 
-# each corner's tile view and top parasitics; typical takes the slow RC unless sign-off wrote a typical set
+# views and parasitics per corner
+# typical falls back to the slow parasitics when sign-off wrote no typical set
 HANDOFF_TILE_LIB_SS = $(HANDOFF_TILE_DB)/rip_tile_slow.lib
 HANDOFF_TILE_LIB_TT = $(HANDOFF_TILE_DB)/rip_tile_typical.lib
 HANDOFF_TILE_LIB_FF = $(HANDOFF_TILE_DB)/rip_tile_fast.lib
@@ -19,47 +20,46 @@ HANDOFF_TOP_SPEF_SS = $(HANDOFF_TOP_RC)/SS.spef
 HANDOFF_TOP_SPEF_TT = $(firstword $(wildcard $(HANDOFF_TOP_RC)/TT.spef) $(HANDOFF_TOP_RC)/SS.spef)
 HANDOFF_TOP_SPEF_FF = $(HANDOFF_TOP_RC)/FF.spef
 
-# openroad on the top database with one corner and one mode: $(call handoff_session,MODE,CORNER,SDC)
+# $(call handoff_session,MODE,CORNER,SDC)
 handoff_session = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) HANDOFF_LIB_DIR=$(HANDOFF_LIB_DIR) \
 	HANDOFF_TILE_LIB=$(HANDOFF_TILE_LIB_$(2)) HANDOFF_TOP_ODB=$(HANDOFF_TOP_DB)/6_final.odb \
 	HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SPEF_$(2)) $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS)
 
-# a session's log, shown when it fails
+# session log on failure
 handoff_log = > $(HANDOFF_WORK)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/$(1).log; exit 1; }
 
-# a timing model with its port arcs timed again: $(call handoff_model,MODE,CORNER,SDC,NAME,LIBERTY,SKIPPED)
+# $(call handoff_model,MODE,CORNER,SDC,NAME,LIBERTY,SKIPPED)
 handoff_model = HANDOFF_SKIP='$(6)' HANDOFF_MODEL_RAW=$(HANDOFF_WORK)/$(4)_raw.lib HANDOFF_INPUT_ARCS=$(HANDOFF_WORK)/$(4)_inputs.tsv \
 	HANDOFF_LOAD_SWEEP=$(HANDOFF_WORK)/$(4)_loads.tsv $(call handoff_session,$(1),$(2),$(3)) scripts/handoff/timing_model.tcl $(call handoff_log,$(4)) && \
 	$(PYTHON_EXE) scripts/handoff/port_arcs.py $(HANDOFF_WORK)/$(4)_raw.lib $(HANDOFF_WORK)/$(4)_inputs.tsv $(HANDOFF_WORK)/$(4)_loads.tsv $(5)
 
 .PHONY: handoff handoff-check handoff-check-negative pin-list
 
-# The databases are read as they stand, so the hand-off never starts the flow.
+# the databases are not prerequisites, so that the hand-off does not start the flow
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(PYTHON_EXE) scripts/handoff/manifest.py --record $(HANDOFF_WORK)/revision.txt
-# layout, with the tile's cells merged by the flow
+# layout
 	cp $(HANDOFF_TOP_DB)/6_final.gds $(HANDOFF)/rip_top.gds
 	$(PYTHON_EXE) scripts/handoff/gds_check.py $(HANDOFF)/rip_top.gds rip_tile 8 $(HANDOFF_WORK)/gds_check.txt
 	HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(HANDOFF)/rip_top.lef HANDOFF_TOP_ODB=$(HANDOFF_TOP_DB)/6_final.odb \
 	  HANDOFF_BUMPS=$(HANDOFF_BUMPS) $(OPENROAD) -exit -no_init scripts/handoff/abstract_lef.tcl $(call handoff_log,abstract)
 	tail -n 1 $(HANDOFF_WORK)/abstract.log
-# netlists and parasitics of both levels
+# netlists and parasitics
 	cp $(HANDOFF_TOP_DB)/6_final.v $(HANDOFF)/rip_top.v
 	cp $(HANDOFF_TILE_DB)/6_final.v $(HANDOFF)/rip_tile.v
 	cp $(HANDOFF_TOP_RC)/SS.spef $(HANDOFF)/rip_top_SS.spef
 	cp $(HANDOFF_TOP_RC)/FF.spef $(HANDOFF)/rip_top_FF.spef
 	cp $(HANDOFF_TILE_RC)/SS.spef $(HANDOFF)/rip_tile_SS.spef
 	cp $(HANDOFF_TILE_RC)/FF.spef $(HANDOFF)/rip_tile_FF.spef
-# constraints of every mode as the integrator reads them, with the port references resolved at SS
+# constraints, port references resolved at SS
 	HANDOFF_SDC_OUT=$(HANDOFF)/rip_top_func.sdc $(call handoff_session,func,SS,constraints/rip_top_func.sdc) scripts/handoff/write_sdc.tcl $(call handoff_log,sdc_func)
 	HANDOFF_SDC_OUT=$(HANDOFF)/rip_top_capture.sdc $(call handoff_session,capture,SS,constraints/rip_top_capture.sdc) scripts/handoff/write_sdc.tcl $(call handoff_log,sdc_capture)
 	HANDOFF_SDC_OUT=$(HANDOFF)/rip_top_shift.sdc $(call handoff_session,shift,SS,constraints/rip_top_shift.sdc) scripts/handoff/write_sdc.tcl $(call handoff_log,sdc_shift)
 	HANDOFF_SDC_OUT=$(HANDOFF)/rip_top_shift_aligned.sdc $(call handoff_session,shift_aligned,SS,constraints/rip_top_shift_aligned.sdc) scripts/handoff/write_sdc.tcl $(call handoff_log,sdc_shift_aligned)
-# timing models, two sessions at a time, from the constraints without set_driving_cell, which
-# write_timing_model would add to every arc, and without set_load, which it would build into
-# every output arc
+# timing models
+# set_driving_cell and set_load are skipped, because write_timing_model would build them into every arc
 	$(call handoff_model,func,SS,constraints/rip_top_func.sdc,model_func_SS,$(HANDOFF)/rip_top_func_SS.lib,set_driving_cell set_load) & first=$$!; \
 	$(call handoff_model,func,TT,constraints/rip_top_func.sdc,model_func_TT,$(HANDOFF)/rip_top_func_TT.lib,set_driving_cell set_load) & second=$$!; \
 	wait $$first && wait $$second
@@ -90,7 +90,7 @@ handoff:
 	  --view $(HANDOFF)/rip_top_shift_TT.lib timing constraints/rip_top_shift.sdc "staggered shift, phases referred to clk, port arcs with the derates, clocked outputs from a load sweep; $(HANDOFF_TOP_SPEF_TT), $(HANDOFF_TILE_LIB_TT)" \
 	  --view $(HANDOFF)/rip_top_shift_FF.lib timing constraints/rip_top_shift.sdc "staggered shift, phases referred to clk, port arcs with the derates, clocked outputs from a load sweep; $(HANDOFF_TOP_SPEF_FF), $(HANDOFF_TILE_LIB_FF)"
 
-# port timing of the block against the arcs of each timing model
+# timing model check
 HANDOFF_CHECK := $(HANDOFF_WORK)/model_check
 HANDOFF_TOLERANCE ?= 2.0
 
@@ -101,18 +101,18 @@ handoff-check:
 	  HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) \
 	  tests/handoff/model_check.sh $(HANDOFF_CHECK) $(HANDOFF)
 
-# a func model written at SS with set_driving_cell kept must fail against the func reference at SS
+# func model with set_driving_cell kept
 handoff-check-negative:
 	test -s $(HANDOFF_CHECK)/func_SS.tsv || { echo "run make handoff-check first"; exit 1; }
 	mkdir -p $(HANDOFF_WORK)/negative
 	$(call handoff_model,func,SS,constraints/rip_top_func.sdc,negative/model_func_SS,$(HANDOFF_WORK)/negative/rip_top_func_SS.lib,set_load)
 	! $(PYTHON_EXE) tests/handoff/model_check.py $(HANDOFF_WORK)/negative/rip_top_func_SS.lib $(HANDOFF_CHECK)/func_SS.tsv \
 	  $(HANDOFF_WORK)/negative/func_SS.rpt --tolerance $(HANDOFF_TOLERANCE) --label "func SS, driving cell kept"
-# the layout check must fail on a copy whose tile cell is empty
+# layout with an empty tile cell
 	$(PYTHON_EXE) tests/handoff/empty_tile.py $(HANDOFF)/rip_top.gds rip_tile $(HANDOFF_WORK)/negative/rip_top_empty_tile.gds
 	! $(PYTHON_EXE) scripts/handoff/gds_check.py $(HANDOFF_WORK)/negative/rip_top_empty_tile.gds rip_tile 8 $(HANDOFF_WORK)/negative/gds_check.txt
 
-# pin list of the top for the PCS and crossbar owners
+# pin list
 pin-list:
 	PIN_LIST_DB=$(HANDOFF_TOP_DB)/6_final.odb PIN_LIST_OUT=doc/pin_list.csv PIN_LIST_RUN=$(HANDOFF_RUN) \
 	  $(OPENROAD) -exit -no_init scripts/pin_list.tcl

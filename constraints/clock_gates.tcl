@@ -1,4 +1,4 @@
-# the clock gates that one gate's enable drives, through buffers
+# gates sharing one enable
 proc cell_pin {cell name} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq $name} {

@@ -1,5 +1,5 @@
 # shift clock
-# the pair's gate passes one core pulse in four, so the clock is high for half a core period
+# the pair gate passes one core pulse in four, so the clock is high for half a core period
 create_clock -name clk -period 3636 -waveform {0 454.5} [get_ports clk]
 set_clock_uncertainty -setup 100 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -59,7 +59,7 @@ set_input_delay {*}$core -max 300 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 
 # scan chains
-# phase-1 tiles capture, and phase-3 tiles launch, one core period from the top's phase-0 retiming flops
+# phase-1 tiles capture, and phase-3 tiles launch, one core period from the phase-0 retiming flops of the top
 set_input_delay {*}$core -max 2977 [get_ports test_scan_in*]
 set_input_delay {*}$core -min 0 [get_ports test_scan_in*]
 set_output_delay {*}$core -max 2977 [get_ports test_scan_out*]

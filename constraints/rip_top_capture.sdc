@@ -36,7 +36,7 @@ proc hold_register {pattern value} {
 }
 
 # capture
-# the WIR holds CAPTURE, the scan enable is low and the mux passes the top's gated clock to the APB registers
+# the WIR holds CAPTURE, the scan enable is low and the mux gives the APB registers the gated core clock
 hold_register {u_clkctl.mode[0]*} 0
 hold_register {u_clkctl.mode[1]*} 1
 hold_register u_clkctl.test_clock_select* 1
@@ -93,8 +93,8 @@ set_output_delay {*}$wrapper -max 4000 [get_ports test_wso]
 set_output_delay {*}$wrapper -min 0 [get_ports test_wso]
 
 # scan and phase marker
-# The scan ports carry no data outside shift and keep 250 ps outside the block, as the tile's
-# do. The top's chains end in the centre, 300 um from their ports at the west edge.
+# outside shift the scan ports carry no data and keep the tile budget of 250 ps, although
+# the top chains end in the centre, 300 um from their ports on the west edge
 set scan_inputs [get_ports {test_scan_in* test_top_scan_in* test_scan_run}]
 set scan_outputs [get_ports {test_scan_out* test_top_scan_out*}]
 set_input_delay {*}$core -max 250 $scan_inputs

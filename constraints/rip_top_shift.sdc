@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # shift clocks
-# Each phase is created on every clock gate that its enable drives. The tree builder clones
-# the pair gates beside the far tile of each pair, and a clone left out carries clk itself.
+# each phase is created on every gate that its enable drives, because the tree builder clones
+# the pair gates beside the far tile and a clone left out would carry clk itself
 source [file join [file dirname [info script]] clock_gates.tcl]
 
 # phase 0 rises on the first of every four core edges and carries the top and tiles 0 and 7
@@ -74,12 +74,10 @@ set phase0 [at_mean_arrival shift_clk0]
 set wrapper [at_mean_arrival test_wrck]
 
 # link and crossbar
-# The PCS and crossbar registers at the ports of tile i run on the phase of that tile,
-# min(i, 7 - i). Phase 0 reaches the top registers and counts from their mean arrival.
-# Phases 1 to 3 reach registers only inside the tiles, so their ports count from the tile's
-# clock pin plus the insertion that the tile's view gives at this corner, derated as the tree
-# is: late for -max and for output hold, early for -min and for output setup.
-# Before the tree at_mean_arrival gives the clock alone, and so do these budgets.
+# the ports of tile i are timed on its phase, min(i, 7 - i)
+# phases 1 to 3 reach only tile registers, so they count from the tile clock pin plus the view
+# insertion at this corner, derated late for -max and output hold and early for -min and output setup
+# before the tree is built every budget counts from the clock alone
 set built [expr {[llength $phase0] > 2}]
 if {$built} {
   if {[info exists ::env(TILE_VIEWS)]} {

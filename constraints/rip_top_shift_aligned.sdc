@@ -9,8 +9,8 @@ set gates {}
 for {set pair 0} {$pair < 4} {incr pair} {
   lappend gates {*}[gate_clocks u_clkctl.pair\[$pair\].u_gate.u_icg]
 }
-# with STAGGER clear every gate passes the same core pulse in four, so the top and all tiles
-# ride phase 0, which is created on every gate of the pair enables, the tree builder's clones included
+# with STAGGER clear every pair gate passes the same pulse, so the top and all tiles ride phase 0
+# the clock is created on every gate of the pair enables, including the tree builder's clones
 create_generated_clock -name shift_clk0 -source [get_ports clk] -master_clock clk -edges {1 2 9} [lsort -unique $gates]
 set_clock_uncertainty -setup 100 [get_clocks shift_clk0]
 set_clock_uncertainty -hold 8 [get_clocks shift_clk0]

@@ -1,2 +1,2 @@
-# cells added since the grid was built take their supplies here
+# supplies of new cells
 global_connect

@@ -1,6 +1,5 @@
-# A net from an input port straight to an output port gets one buffer halfway, so that
-# every port meets a cell. The timer has no net object for such a net, so the buffer is
-# made in the database.
+# a port-to-port net gets one buffer halfway so that every port meets a cell
+# the timer has no net object for such a net, so the buffer is made in the database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

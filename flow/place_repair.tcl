@@ -1,4 +1,4 @@
 source [file join [file dirname [info script]] feedthrough.tcl]
 
-# setup repair with placement parasitics, ahead of legalisation, so placed timing is judged after it
+# setup repair before legalisation
 repair_timing_helper -setup

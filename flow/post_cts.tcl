@@ -1,9 +1,9 @@
-# port budgets follow the built tree
+# budgets on the built tree
 set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
-# tree figures
+# tree report
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 report_clock_min_period

@@ -18,7 +18,7 @@ proc result {ok item detail} {
   }
 }
 
-# flow settings, overridden by any given in SETTINGS
+# flow settings
 set settings [dict create]
 set config [open $::env(CHECK_CONFIG)]
 foreach line [split [read $config] "\n"] {
@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0}]
 result [expr {$slvt_share <= $slvt_max}] slvt_share [format "%.1f%% of %d cells, at most %.0f%%" $slvt_share $cells $slvt_max]
 
-# buffers and inverters a scan path may pass through
+# scan path tracing
 proc next_on_chain {net} {
   set found {}
   set pending [list $net]
@@ -196,7 +196,7 @@ proc next_on_chain {net} {
   return $found
 }
 
-# the port a net comes from through buffers, if any
+# source port through buffers
 proc source_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
@@ -223,7 +223,7 @@ if {$level eq "rip_tile"} {
                cnt_in* east cfg_in* east ev_out* east rd_out* east
                cnt_out* west cfg_out* west ev_in* west rd_in* west}
 
-  # a mirrored neighbour meets bit k at the same height
+  # mirrored bit alignment
   set misaligned {}
   set pairs 0
   foreach {inward outward} {cnt_in cnt_out cfg_in cfg_out ev_out ev_in rd_out rd_in} {
@@ -238,7 +238,7 @@ if {$level eq "rip_tile"} {
   }
   result [expr {[llength $misaligned] == 0 && $pairs > 0}] bundle_heights "$pairs pairs, [llength $misaligned] at different heights [lrange $misaligned 0 4]"
 
-  # scan chains, traced from each chain input
+  # scan chains
   set scan_flops {}
   set plain_flops {}
   foreach inst [$block getInsts] {
@@ -356,7 +356,7 @@ if {$level eq "rip_top"} {
   result [expr {[llength $wide] == 0}] channels "widths $channels um, at most $channel_max"
   puts [format "info  %-28s %.2f um, from %.2f to %.2f" centre_region [expr {$centre_high - $centre_low}] $centre_low $centre_high]
 
-  # no cell in a channel between tiles
+  # channels between tiles
   set in_channels 0
   set tile_low [um [[[lindex [lindex $tiles 0] 1] getBBox] yMin]]
   set tile_high [um [[[lindex [lindex $tiles 0] 1] getBBox] yMax]]
@@ -385,7 +385,7 @@ if {$level eq "rip_top"} {
 
   check_sides {link* north xbar* south xchg_* south clk south rst_n south cnt_rst_n south apb_* west test_* west}
 
-  # ports stand over their tile, and the exchange under the centre
+  # port positions
   set astray {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -10,8 +10,8 @@ import zlib
 
 import numpy as np
 
-# static drop in percent of the supply: the block's limit at 1.25 times the workload power,
-# which is 2.4% at workload power, split into 1.8% for the top and 0.6% for the tile
+# drop limits in percent of the supply
+# 3% at 1.25 times the workload power is 2.4% at workload power, split 1.8% top and 0.6% tile
 SCALE = 1.25
 SCALED_LIMIT = 3.0
 BLOCK_LIMIT = SCALED_LIMIT / SCALE
@@ -39,7 +39,7 @@ def read_report(folder):
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise InputError(f"{path}: no power and ir results ({error})")
 
-    # the workload and mode that the power check ran
+    # workload and mode
     match = re.search(r"on the run (.*), mode (\w+), corner (\w+)", items.get("total", {}).get("text", ""))
     if not match:
         raise InputError(f"{path}: the power check names no workload")
@@ -176,7 +176,7 @@ def to_top(x, y, origin, tile_size):
 
 
 def colour(values, limit):
-    # blue through green and yellow to red, 0 to the limit
+    # colour scale
     stops = np.array([0.0, 0.25, 0.5, 0.75, 1.0])
     reds = np.array([40, 40, 60, 250, 200])
     greens = np.array([60, 170, 190, 210, 30])
@@ -216,7 +216,7 @@ def draw_map(path, die, tiles, tile_size, top_points, tile_points, tile_offsets,
         xs, ys = to_top(tile_points[:, 0], tile_points[:, 1], origin, tile_size)
         paint(xs, ys, tile_points[:, 2] + tile_offsets[name])
 
-    # rails lie a row pitch apart, so a pixel between them takes its neighbours' worst
+    # rails lie a row pitch apart, so a pixel between them takes the worst of its neighbours
     empty = drops < 0
     padded = np.pad(drops, 1, constant_values=-1.0)
     neighbours = np.max([padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
@@ -226,7 +226,7 @@ def draw_map(path, die, tiles, tile_size, top_points, tile_points, tile_offsets,
     image = colour(drops, limit)
     image[drops < 0] = (210, 210, 210)
 
-    # feed points of the rail, and the worst point
+    # feed and worst points
     for x, y in sources:
         column = int((x - die[0]) * PIXELS_PER_UM)
         row = height - 1 - int((y - die[1]) * PIXELS_PER_UM)
@@ -277,7 +277,7 @@ def analyse(label, top_folder, tile_folder, sources, images):
         top_drops = drop_of(top_values[:, 2], rail, supply) * 1000.0
         tile_drops = drop_of(tile_values[:, 2], rail, supply) * 1000.0
 
-        # the top's drop at each tile's supply pins
+        # top drop at tile pins
         tile_offsets = {}
         for name in tiles:
             rows = [index for index, instance in enumerate(top_names) if instance == name]

@@ -22,7 +22,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# one layer a unit, named by the first level of the instance name
+# one layer per unit
 picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell("placement")

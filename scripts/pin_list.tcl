@@ -14,7 +14,7 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# edge from the side of the outline that the pin shape touches
+# pin edge
 proc pin_edge {box} {
   set die $::die
   if {[$box yMax] == [$die yMax]} {
@@ -55,7 +55,7 @@ foreach bterm [$block getBTerms] {
   lappend rows [list $edge $position $name [string tolower [$bterm getIoType]] [[$box getTechLayer] getName] $x $y]
 }
 
-# north and south from west to east, west from south to north
+# pin order
 set rows [lsort -command {apply {{a b} {
   set edges {north 0 south 1 west 2 east 3}
   set by_edge [expr {[dict get $edges [lindex $a 0]] - [dict get $edges [lindex $b 0]]}]

@@ -5,7 +5,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# worst and total negative slack, setup at the slow corner and hold at the fast one
+# slack summary
 proc slack_summary {delay corner} {
   set worst ""
   set total 0.0
@@ -33,7 +33,7 @@ puts [exec cat $::env(REPORTS_DIR)/3_place_timing.rpt]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout slew cap} -digits 1 \
   > $::env(REPORTS_DIR)/3_place_paths_full.rpt
 
-# the ten worst paths of a kind across clock groups, a line each: slack, cells, start and end
+# worst paths
 proc path_lines {title paths} {
   set lines [list $title [format "%8s %6s  %-55s %s" slack cells startpoint endpoint]]
   set sorted {}

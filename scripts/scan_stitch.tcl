@@ -7,7 +7,7 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# output net of a flop, made if the flop drives nothing
+# flop output net
 proc output_net {inst} {
   set output [$inst findITerm QN]
   set net [$output getNet]
@@ -18,7 +18,7 @@ proc output_net {inst} {
   return $net
 }
 
-# remove ties and buffers left driving nothing
+# dangling ties and buffers
 proc sweep {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver ""
@@ -72,12 +72,12 @@ set count [llength $flops]
 set needed [expr {($count + $chain_max - 1) / $chain_max}]
 utl::info FLW 821 "scan: $count flops, $chains chain ports, at least $needed chains needed"
 
-# stitch what the ports allow, so that placement and timing go on, and leave the length to the floorplan check
+# with too few ports the chains are still stitched so that the flow goes on, and the floorplan check reports the length
 if {$needed > $chains} {
   utl::warn FLW 822 "$count flops need $needed chains of at most $chain_max, the tile has $chains ports"
 }
 
-# chain c takes the next band of flops from west to east, sized within one flop of the others
+# balanced chains in bands from west to east
 set by_x {}
 foreach inst $flops {
   lappend by_x [list {*}[location $inst] $inst]
@@ -109,7 +109,7 @@ for {set c 0} {$c < $chains} {incr c} {
     set previous [output_net $inst]
   }
 
-  # the chain output takes over its port from the tie that held it low, through a port buffer
+  # chain output replaces the port tie
   set port [lindex [lindex $scan_out $c] 1]
   set old_net [$port getNet]
   $port disconnect

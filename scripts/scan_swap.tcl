@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# enable from the port, or at a top from a pin that the enable register drives
+# scan enable
 if {[info exists ::env(SCAN_ENABLE_PIN)]} {
   lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_pin
   set enable_net [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
@@ -13,14 +13,14 @@ if {[info exists ::env(SCAN_ENABLE_PIN)]} {
   set enable_net [$enable_port getNet]
 }
 
-# flops kept off the chains, as pairs of a name pattern and a reason
+# flops kept off the chains
 set scan_keep {}
 if {[info exists ::env(SCAN_KEEP_TCL)]} {
   source $::env(SCAN_KEEP_TCL)
 }
 set kept {}
 
-# every plain flop becomes its scan twin of the same drive and vt
+# scan twins
 set swapped 0
 set left {}
 foreach inst [$block getInsts] {
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
       }
     }
 
-    # shift input waits on the enable until the chains are stitched after global placement
+    # SI hangs on the enable net until the chains are stitched after global placement
     [$inst findITerm SE] connect $enable_net
     [$inst findITerm SI] connect $enable_net
     incr swapped

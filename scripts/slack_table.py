@@ -3,7 +3,7 @@ import json
 import re
 import sys
 
-# setup, hold and TNS per mode and corner from a sign-off report, in ps
+# slack per mode and corner in ps
 report = json.load(open(sys.argv[1]))
 rows = {}
 for item in report["checks"]["slack"]["items"]:

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# function groups of both levels beside the flow
+# function checks beside the flow
 signoff run signoff/rip_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/tile_function > build/ci/tile_function.log 2>&1 &
 tile_job=$!
 signoff run signoff/rip_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function > build/ci/top_function.log 2>&1 &

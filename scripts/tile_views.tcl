@@ -1,24 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables generate_abstract
 
-# the copy of the final constraints without set_driving_cell, which write_timing_model would add
-# to every arc, and without port delays, which it sets aside
+# constraints without set_driving_cell and port delays, which write_timing_model mishandles
 load_design 6_final.odb 6_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# The top drives the tile's clock pins with about 25 ps of slew at SS and 13 ps at FF (run top-11).
-# The model's arcs have no input slew axis, so every input is characterised with that edge.
+# every input is characterised with the clock pin slew of the top (25 ps at SS, 13 ps at FF,
+# run top-11), because the model arcs have no input slew axis
 set corner $::env(CORNERS)
 set_input_transition [dict get {slow 25 typical 18 fast 13} $corner] [all_inputs]
 
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $view
 
-# The model writer sets the OCV derates aside, so its setup and hold arcs hold the tile's
-# input paths and clock insertion at nominal delay. They are timed again with the derates,
-# against an ideal input edge, and written over the model's values.
+# setup and hold arcs are timed again with the derates and written over the model values,
+# because the model writer leaves the derates out
 set inputs {}
 foreach port [all_inputs] {
   if {![sta::is_clock_src [sta::get_port_pin $port]]} {

@@ -21,7 +21,7 @@ for folder in arguments.folders:
     print(f"{name} ({folder}): SIGNOFF {verdict}")
     failed = failed or verdict not in ("PASS", "OPEN")
 
-# the project's own checks on the final databases
+# project checks
 if arguments.checks:
     try:
         with open(arguments.checks) as file:

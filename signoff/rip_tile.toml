@@ -1,13 +1,14 @@
 include = ["signoff/rip_tile.limits.toml", "signoff/power_$power_mode.toml"]
 design = "designs/rip_tile.json"
 
-# the staggered-shift workload runs as NAME_shift, with figures of its own in runs/signoff.csv
+# the shift workload runs as NAME_shift
 name = "rip_tile$workload_name"
 
 [vars]
 results = "build/flow/results/asap7"
-# the functional workload; make signoff runs the staggered-shift one as well, with the longest
-# chain of the scan report (-D power_mode=shift -D power_workload="test=shift_power +scan_length=300")
+# functional workload
+# make signoff adds the shift one with the longest chain of the scan report
+# (-D power_mode=shift -D power_workload="test=shift_power +scan_length=300")
 power_mode = "func"
 workload_name = ""
 power_workload = "test=workload"
@@ -17,9 +18,7 @@ synth = "$results/rip_tile/base/1_2_yosys.v"
 odb = "$results/rip_tile/eco/6_final.odb"
 gds = "$results/rip_tile/eco/6_final.gds"
 
-# The closure stage swaps threshold flavours of buffers, repairs the inputs' margins for the
-# top and routes the changed nets again. Registers, the clock tree, ports, pins and the
-# outline stay.
+# the closure stage swaps buffer flavours, repairs input margins and reroutes changed nets
 [frozen]
 start = "$results/rip_tile/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
@@ -36,7 +35,8 @@ sdc = ["constraints/rip_tile_capture.sdc"]
 name = "shift"
 sdc = ["constraints/rip_tile_shift.sdc"]
 
-# port budgets, the top's less its port buffers and wire and four tiles of feedthrough
+# port budgets
+# each is the top budget less its port buffers, wire and four tiles of feedthrough
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"

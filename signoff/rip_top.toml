@@ -1,20 +1,20 @@
-# the feed points under the bumps are written by the power grid step
+# bump feed points come from the power grid step
 include = ["signoff/rip_top.limits.toml", "flow/rip_top/power_sources.toml", "signoff/power_$power_mode.toml"]
 design = "design.json"
 patience = 4
 
-# the staggered-shift workload runs as NAME_shift, with figures of its own in runs/signoff.csv
+# the shift workload runs as NAME_shift
 name = "rip_top$workload_name"
 
 [vars]
 results = "build/flow/results/asap7"
-# the functional workload; make signoff runs the staggered-shift one as well, with the longest
-# top chain of the scan report and the tile's whole run in that workload
+# functional workload
+# make signoff adds the shift one with the longest top chain and the tile run of that workload
 # (-D power_mode=shift -D power_workload="test=shift_power +top_scan_length=298" -D tile_report=build/signoff_tile_shift/report.json)
 power_mode = "func"
 workload_name = ""
 power_workload = "test=workload"
-# each tile copy counts with the power of the tile's whole run
+# tile power
 tile_report = "build/signoff_tile/report.json"
 
 [files]
@@ -22,8 +22,7 @@ synth = "$results/rip_top/base/1_2_yosys.v"
 odb = "$results/rip_top/final/6_final.odb"
 gds = "$results/rip_top/final/6_final.gds"
 
-# The closure stage sizes and adds buffers and reroutes their nets. Registers, ports, pins
-# and the outline stay, and only new and resized cells are legalised.
+# the closure stage sizes and adds buffers and reroutes their nets
 [frozen]
 start = "$results/rip_top/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
@@ -74,7 +73,7 @@ name = "test_shift_phase"
 output_ns = [0.0, 0.5]
 load_ff = 4
 
-# scan ports outside shift, where they carry no data, with the tile's budget
+# scan ports outside shift
 [[timing.port]]
 name = "test_*scan_*"
 modes = ["func", "capture"]
@@ -83,7 +82,7 @@ output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# functional ports in the shift modes, against the phase-0 edge
+# functional ports in shift
 [[timing.port]]
 name = "link*"
 modes = ["shift", "shift_aligned"]

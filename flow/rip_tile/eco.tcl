@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design base_6_final.odb base_6_eco.sdc
 set block [ord::get_db_block]
 
-# timing before the edits
+# routed timing
 read_spef -corner slow $::env(RESULTS_DIR)/base_6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/base_6_final.spef
 set_propagated_clock [all_clocks]
@@ -27,10 +27,9 @@ foreach bit $count_bits { lappend outputs cnt_out\[$bit\] }
 foreach bit $config_bits { lappend outputs cfg_out\[$bit\] }
 foreach bit $event_bits { lappend outputs ev_out\[$bit\] }
 
-# Each buffer between the input and the output port goes to SLVT. The flavours
-# share one layout, so these cells keep their places and wires. The swaps come
-# before the incremental global route starts, whose listener would take the
-# wires of every net on a swapped cell (340 nets in run tile-9).
+# feedthrough buffers to SLVT, which keeps their places and wires
+# the swaps come before the incremental global route, whose listener would strip the wires of
+# every net on a swapped cell (340 nets in run tile-9)
 set resized {}
 foreach output $outputs {
   set net [[$block findBTerm $output] getNet]
@@ -52,7 +51,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -to [get_ports {cnt_out[352]}] -fields {cap slew} -digits 1
 
-# the cells and their connections after the swaps
+# netlist snapshot
 proc snapshot {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -74,23 +73,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# The top's sign-off of run top-14 read the crossbar ready inputs of every tile with a window
-# 5 to 22 ps short of their setup at SS plus their hold at FF, once the views carried the
-# derates. The session's constraints (base_6_eco.sdc) ask the link and crossbar inputs for
-# 25 ps of hold and the crossbar ready and count inputs for 30 and 20 ps more setup, and
-# repair works on wires estimated from the routed ones.
+# input margins for the top
+# the crossbar ready inputs fell 5 to 22 ps short of setup at SS plus hold at FF in run top-14,
+# so base_6_eco.sdc adds margin to the link, crossbar and count inputs
 estimate_parasitics -global_routing
 detailed_placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-# Flat timing read hold inside a block 4 to 6 ps worse than the block alone, so the
-# tile keeps 6 ps of hold margin.
+# flat timing reads hold inside the top 4 to 6 ps worse than the tile alone
 repair_timing -hold -hold_margin 6 -skip_pin_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# legalise the new and re-laid cells alone
+# legalise changed cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -105,7 +101,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# new wires for each net on a new, re-laid, moved or reconnected cell
+# nets to route again
 set rewired {}
 set added 0
 foreach inst [$block getInsts] {
@@ -126,10 +122,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 873 "$added cells added"
 utl::info FLW 872 "[dict size $rewired] nets with new, re-laid, moved or reconnected cells"
 
-# Routed again from scratch: the detailed router stopped with DRT-1231 (a flop's SE pin
-# without an access point, on a net that was not touched) when only the changed nets had
-# lost their wires (run tile-10). Every signal net loses its wires and gets a new global
-# route; the clock nets keep theirs.
+# every signal net is routed again from scratch, and the clock nets keep their wires, because
+# routing only the changed nets stopped on DRT-1231 at an untouched SE pin (run tile-10)
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue

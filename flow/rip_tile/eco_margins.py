@@ -2,7 +2,7 @@
 import re
 import sys
 
-# extra input margins for the closure stage's session, in ps: (port pattern, -min or -max, shift)
+# extra input margins in ps, as (port pattern, -min or -max, shift)
 MARGINS = [
     (r"link_|xbar_req_ready", "-min", -25.0),
     (r"xbar_req_ready", "-max", 30.0),

@@ -4,7 +4,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# bus bits in index order, found by query
+# bus bits in index order
 proc bus_bits {base} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -25,7 +25,7 @@ proc bus_bits {base} {
   return $names
 }
 
-# track positions of a layer across one axis, in um
+# track positions in um
 proc track_positions {layer axis low high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -41,7 +41,7 @@ proc track_positions {layer axis low high} {
   return $result
 }
 
-# pick count tracks spread evenly over a list of positions
+# evenly spread tracks
 proc spread {positions count} {
   set last [expr {[llength $positions] - 1}]
   if {$count > [llength $positions]} {
@@ -87,7 +87,7 @@ foreach base {link_valid link_vc link_head link_tail link_data link_crc link_cre
 set tracks [track_positions M3 x $edge_margin [expr {$die_width - $edge_margin}]]
 place_on_edge $north north M3 [spread $tracks [llength $north]]
 
-# south edge, crossbar with scan ports between groups
+# south edge, crossbar and scan
 set crossbar {}
 foreach base {xbar_req_valid xbar_req_port xbar_req_ready xbar_valid xbar_vc xbar_head xbar_tail
               xbar_port xbar_nonmin xbar_crc_err xbar_data} {
@@ -115,7 +115,7 @@ for {set c 0} {$c < $chains} {incr c} {
 set tracks [track_positions M3 x $edge_margin [expr {$die_width - $edge_margin}]]
 place_on_edge $south south M3 [spread $tracks [llength $south]]
 
-# east and west bundles share slots, so bit k meets bit k of a mirrored neighbour
+# east and west bundles share slots so that bit k meets bit k of a mirrored neighbour
 set centre_side {}
 set outer_side {}
 foreach {inward outward} {rd_out rd_in ev_out ev_in cfg_in cfg_out cnt_in cnt_out} {
@@ -131,7 +131,7 @@ set slots [spread $tracks [llength $centre_side]]
 place_on_edge $centre_side east M4 $slots
 place_on_edge $outer_side west M4 $slots
 
-# every port must have a place
+# unplaced ports
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue

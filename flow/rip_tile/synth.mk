@@ -1,14 +1,15 @@
-# synthesis, flat as the constraints name registers by their flattened names
+# synthesis
+# the netlist is flat because the constraints name registers by their flattened names
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
-# corners for every OpenROAD step
+# corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# the typical corner serves the timing views alone
+# typical corner, views only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# feed points for static drop analysis, on the M9 strap of each bump's net under its pad
+# drop analysis feed points
 set points(VDD) {}
 set points(VSS) {}
 for {set i 0} {$i < $::columns} {incr i} {

@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source $::env(TREE_SDC)
 estimate_parasitics -placement
 
-# tile insertion delay from its slow view, midway between the shortest and longest tree path
+# tile insertion, mean of the shortest and longest tree path
 set file [open $::env(TILE_VIEWS)/rip_tile_slow.lib]
 set text [read $file]
 close $file
@@ -14,12 +14,12 @@ foreach kind {min max} {
 }
 set ::tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
-# late clock arrival at one pin in ps; with both corners loaded the latest is the slow corner's
+# late arrival in ps, which is the slow corner when both are loaded
 proc pin_latency {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# mean late arrival of the top's own registers, clock control left out
+# mean top register arrival
 proc top_latency {} {
   set total 0.0
   set count 0
@@ -38,7 +38,7 @@ proc top_latency {} {
   return [expr {$total / $count}]
 }
 
-# buffers added at the root leave the tree below unchanged, so only the root's arrival is followed
+# buffers added at the root leave the tree below unchanged, so only the root arrival is followed
 set ::top_root u_clkctl.u_gate_top.u_icg/GCLK
 set ::top_depth [expr {[top_latency] - [pin_latency $::top_root]}]
 
@@ -58,7 +58,7 @@ proc report_branches {title} {
   utl::info FLW 852 $line
 }
 
-# buffers at the root of a gated branch, one at a time, until it is within half a buffer of the target
+# branch delay buffers
 proc delay_branch {gate target measure} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -83,8 +83,8 @@ proc delay_branch {gate target measure} {
   return $added
 }
 
-# buffers in front of one tile's clock pin, one at a time, until it is within half a buffer of the target
-# The two tiles of a pair sit at opposite ends of the row under one gate, so each tile is delayed alone.
+# tile delay buffers
+# the two tiles of a pair sit at opposite ends of the row under one gate, so each is delayed alone
 proc delay_tile {tile target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -101,10 +101,8 @@ proc delay_tile {tile target} {
   return $added
 }
 
-# Long clock nets get repeaters about every 40 um. The builder drove its branches from the
-# centre across up to 300 um, to tiles and to clones of the pair gates, and once routed round
-# the tiles they added 300 ps a stage that the placement estimate never showed (run top-9).
-# Each chain runs from the sink down to the south band, along it and up to the driver.
+# long clock nets get repeaters every 40 um along the south band, because branches of up to
+# 300 um from the centre added 300 ps a stage once routed round the tiles (run top-9)
 proc item_location {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [[$iterm getInst] getBBox]
@@ -155,7 +153,7 @@ proc repeat_sink {sink stem} {
   return $added
 }
 
-# every tile clock pin gets a driver of its own, so that no gate or long net drives it
+# tile clock drivers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::centre_low [expr {double([[[$block findInst u_tile3] getBBox] xMax]) / $dbu}]
@@ -166,7 +164,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
     -location [list $x [expr {$y - 1.0}]] -buffer_name clock_driver_tile$tile -net_name clock_driver_tile${tile}_net
 }
 
-# the tree of clk, from its port through buffers, inverters and gates
+# long sinks of the clk tree
 set long_sinks {}
 set nets [list [[$block findBTerm clk] getNet]]
 set seen {}
@@ -212,7 +210,7 @@ estimate_parasitics -placement
 utl::info FLW 857 "[llength $long_sinks] clock sinks over 45 um from their driver, $added repeaters"
 report_branches "repeated"
 
-# every tile is brought to the latest branch
+# tiles to the latest branch
 set ::target [top_estimate]
 for {set tile 0} {$tile < 8} {incr tile} {
   set ::target [expr {max($::target, [tile_latency $tile])}]
@@ -221,10 +219,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
   utl::info FLW 854 "u_tile$tile: [delay_tile $tile $::target] delay buffers"
 }
 
-# The port budgets count from the mean arrival of the top's registers, and each tile's own
-# budgets from the mean arrival of its registers. The top registers are therefore brought to
-# the mean of the tiles. Above it, the crossbar inputs of an early tile missed setup by up to
-# 38 ps at the tree (run top-10).
+# the top registers are brought to the mean tile arrival, because top and tile port budgets
+# both count from their own mean arrival (early tiles missed setup by 38 ps in run top-10)
 set mean 0.0
 for {set tile 0} {$tile < 8} {incr tile} {
   set mean [expr {$mean + [tile_latency $tile] / 8.0}]
@@ -232,9 +228,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
 set added [delay_branch u_clkctl.u_gate_top.u_icg $mean top_estimate]
 utl::info FLW 853 "top registers: $added delay buffers"
 
-# The clock control registers hang on the ungated clock, where the builder balanced them with
-# its own tree only. Several of them drive ports, and the port registers of a clock must arrive
-# within 5% of the period of one another, so each is brought to the level of the top registers.
+# clock control registers are delayed to the top register level, because several drive ports
+# and port registers of one clock must arrive within 5% of the period
 set level [top_estimate]
 set delayed 0
 foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
@@ -263,10 +258,9 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
 utl::info FLW 859 "$delayed registers off the top branch delayed to [format %.1f $level] ps"
 report_branches "balanced"
 
-# APB clock mux input, taken off before the tree by pre_cts.tcl
-# In capture and shift the APB registers take the top clock through the mux and share scan
-# chains with the top registers, so the input goes on the net of the top tree whose arrival,
-# plus the mux and the APB tree, comes nearest the top registers.
+# APB clock mux input
+# the APB registers share scan chains with the top registers, so the mux input goes on the top
+# tree net whose arrival plus the mux and APB tree comes nearest the top registers
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -330,10 +324,8 @@ utl::info FLW 897 [format "APB clock mux input on %s at %.1f ps for a target of 
   [$chosen getName] $chosen_arrival $apb_target $apb_depth $mux_delay [dict size $apb_sinks]]
 
 # scan hops across the APB clock mux
-# A hop from QN to the next SI has no logic, and in func the two sides are asynchronous, so
-# the hold repair below cannot see it. Each SI pin whose flop and scan predecessor lie on
-# different sides of the mux gets one BUFx2 of about 10 ps at FF (-0.7 ps of hold in shift
-# without it, run top-11).
+# hold repair cannot see these hops because the two sides are asynchronous in func, so each
+# gets one BUFx2 of about 10 ps at FF (hold was -0.7 ps in shift without it, run top-11)
 set hops {}
 foreach pin [get_pins -quiet */SI] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -354,12 +346,10 @@ foreach pin $hops {
 }
 utl::info FLW 892 "[llength $hops] scan hops across the APB clock mux buffered"
 
-# The tree builder's clones of the pair gates take the tied-low scan enable of the gate they
-# copy, from one tie cell in the centre (94 fF and 1.3 ns of slew at SS, run top-10).
+# the gate clones share one tie cell in the centre for their scan enable (1.3 ns of slew at SS, run top-10)
 source [file join [file dirname [info script]] tie_split.tcl]
 
-# The enable nets of the pair gates reach the builder's clones of those gates beside the far
-# tiles, so slew and capacitance are repaired ahead of timing.
+# the pair enables reach the gate clones beside the far tiles, so they are repaired before timing
 repair_design_helper
 
 source [file join [file dirname [info script]] .. post_cts.tcl]

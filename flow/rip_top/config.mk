@@ -7,7 +7,7 @@ export DESIGN_NICKNAME = rip_top
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/rip_top_func.sdc
 
-# the hardened tile, routed
+# tile views
 export TILE_VIEWS ?= $(WORK_HOME)/results/asap7/rip_tile/$(FLOW_VARIANT)
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/rip_tile.lef
 export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
@@ -18,12 +18,11 @@ include $(PROJECT_DIR)/flow/rip_top/synth.mk
 export DIE_AREA = 0 0 598.86 95.58
 export CORE_AREA = 0.54 0.27 598.32 95.31
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/rip_top/floorplan.tcl
-# the tiles are placed by the floorplan script, so the macro placer only keeps them
+# the floorplan script places the tiles, so the macro placer only keeps them
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.0
-# Rows stop two rows short of the tiles' lower and upper edges. With rows up to the edge, the
-# band's last followpin rail lay on the tile's edge, touched its M2 obstruction and reached
-# the straps only at the ends of the row (41.9% drop and nine shorts, run top-9).
+# rows stop two rows short of the tile edges, because the last rail on a tile edge touched its
+# M2 obstruction and reached the straps only at the row ends (41.9% drop, nine shorts, run top-9)
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(PROJECT_DIR)/flow/rip_top/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/rip_top/bumps.tcl
@@ -56,12 +55,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # routing
-# The south band's corner at the centre region, where exchange and crossbar wires meet the
-# counters, kept a dozen overflowing edges after thirty rounds; the detailed router clears them.
-# global route runs as the top's own stage script, flow/rip_top/global_route_stage.tcl
+# fifty rounds with overflow allowed, because the south band corner at the centre kept a dozen
+# overflowing edges after thirty, which the detailed router clears
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # final report
-# M8 and M9 have no resistance in the platform, which stops the flow's drop analysis, so drop is left to sign-off
+# drop analysis is left to sign-off, because M8 and M9 have no resistance in the platform
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

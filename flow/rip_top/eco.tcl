@@ -1,5 +1,3 @@
-# closure stage on the routed top: repair on an incremental global route that takes the
-# routed wires, then new wires for the changed nets alone
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design base_6_final.odb base_6_final.sdc
 set block [ord::get_db_block]
@@ -12,7 +10,7 @@ proc report_state {title} {
   report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-# the cells and connections before the edits
+# netlist snapshot
 proc snapshot {} {
   set state {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,9 +31,9 @@ report_state "routed, extracted"
 
 set before [snapshot]
 
-# The repairs estimate wires from an incremental global route, which takes its routes from
-# the existing wires. Nets made before it starts have no route (EST-0005), and insert_buffer
-# needs the legaliser's grid, which detailed_placement sets up with no cell moving.
+# incremental global route
+# it starts before any edit, because nets made earlier get no route (EST-0005), and
+# detailed_placement runs only to set up the legaliser grid that insert_buffer needs
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -44,9 +42,8 @@ estimate_parasitics -global_routing
 report_state "global route estimate"
 detailed_placement
 
-# The wrapper clock's port lies at the west edge and the tree's first buffer 38 um from it, on
-# a net of 31 fF that the port's BUFx2 drove with 0.37 ns of slew (run top-14). A buffer goes
-# next to the port.
+# a buffer goes next to test_wrck, because the port BUFx2 drove the 38 um to the tree with
+# 0.37 ns of slew (run top-14)
 set port [$block findBTerm test_wrck]
 lassign [$port getFirstPinLocation] found port_x port_y
 set dbu [$block getDbUnitsPerMicron]
@@ -54,15 +51,14 @@ insert_buffer -net [get_nets test_wrck] -buffer_cell BUFx8_ASAP7_75t_SL \
   -location [list [expr {double($port_x) / $dbu + 2.0}] [expr {double($port_y) / $dbu}]] \
   -buffer_name port_buffer_test_wrck -net_name port_buffer_test_wrck_net
 
-# slew, capacitance, fanout and long wires, as after global route
+# design repair
 repair_design -max_wire_length 150
 
 # repair leaves tie nets alone
 source [file join [file dirname [info script]] tie_split.tcl]
 
-# Repair also leaves nets that case analysis holds constant in func, such as the 26-load
-# NOR2x1 output in the clock control (350 ps at SS), which the sign-off still judges for
-# slew. A driver whose output slew is within 20% of the limit is sized up in its own flavour.
+# drivers within 20% of the slew limit are sized up, because repair skips nets held constant
+# in func that sign-off still judges (a 26-load NOR2x1 in the clock control at 350 ps)
 set limit [sta::max_slew_check_limit]
 set sized 0
 foreach inst [$block getInsts] {
@@ -89,11 +85,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 888 "$sized drivers sized up for slew"
 
-# The tile's views are characterised with the edge that the top gives the tile clock pins
-# (25 ps at SS), since a timing model has no input slew axis. The counters drove some count
-# inputs of u_tile3 and u_tile4 with up to 288 ps, which cost those paths up to 29 ps more
-# inside the tile than the view shows (flat timing of run top-11). The driver of every tile
-# input over 50 ps at SS is sized up, twice at most.
+# drivers of tile inputs over 50 ps at SS are sized up, twice at most, because the views assume
+# a 25 ps edge and 288 ps inputs cost 29 ps inside the tile (flat timing of run top-11)
 set sized 0
 foreach round {1 2} {
   set done {}
@@ -122,11 +115,8 @@ foreach round {1 2} {
 }
 utl::info FLW 898 "$sized drivers of tile inputs sized up for slew"
 
-# In staggered shift the reset of the tiles leaves core_reset_n's register on phase 0 and
-# reaches u_tile1 on phase 1 with 100 ps of uncertainty, where it missed by 9.2 ps at SS
-# (run top-14); in func the same path has the whole period. The func session does not see
-# that miss, so the cells between the register and the tiles' rst_n go to SLVT, which keeps
-# their layout and wires.
+# the tile reset path goes to SLVT, keeping its layout and wires, because in staggered shift it
+# runs from phase 0 to phase 1 and missed by 9.2 ps at SS (run top-14), which func cannot see
 set swapped 0
 foreach path [find_timing_paths -path_delay max -from [get_cells {core_reset_n$_DFF_P_}] \
     -to [get_pins u_tile*/rst_n] -group_path_count 8 -endpoint_path_count 1] {
@@ -145,15 +135,15 @@ foreach path [find_timing_paths -path_delay max -from [get_cells {core_reset_n$_
 }
 utl::info FLW 899 "$swapped cells on the tiles' reset paths to SLVT"
 
-# setup and hold at both corners
+# timing repair
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 report_state "after setup repair"
 
-# the first sign-off of run top-11 read 2 ps less hold at FF than this estimate after a repair with 4 ps of margin
+# sign-off read 2 ps less hold at FF than this estimate with a 4 ps margin (run top-11)
 repair_timing -hold -hold_margin 5 -skip_pin_swap
 report_state "after hold repair"
 
-# legalise the new and changed cells alone
+# legalise changed cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -167,7 +157,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# nets to route again: every net on a new, resized, moved or reconnected cell
+# nets to route again
 set rewired {}
 set added 0
 set changed 0
@@ -208,9 +198,8 @@ write_db $::env(RESULTS_DIR)/eco_placed.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
-# The router can end on a violation between a rerouted net and a tile's obstruction (one M2
-# spacing beside u_tile0 in a trial of run top-11). The nets that the report names lose their
-# wires and are routed again, twice at most.
+# nets named in the drc report are routed again, twice at most, because the router can end on
+# a spacing violation against a tile obstruction (M2 beside u_tile0, run top-11)
 proc drc_nets {report} {
   set nets {}
   set file [open $report]

@@ -1,8 +1,6 @@
-# Timing-driven global placement buffers the counters' wide enables into a few large
-# buffers, one of which drove 160 loads over 60 um (0.36 ns of slew at FF once routed, run
-# top-11). Every net with more loads than fanout_limit is split here into clusters of at most
-# cluster_size neighbouring loads, each behind a buffer at its centre, before repair_design
-# and the clock tree see the design.
+# high-fanout nets are split into clusters of neighbouring loads, each behind its own buffer,
+# because placement drove the counter enables from a few large buffers, one with 160 loads over
+# 60 um and 0.36 ns of slew at FF once routed (run top-11)
 set fanout_limit 48
 set cluster_size 24
 set block [ord::get_db_block]
@@ -13,7 +11,7 @@ proc load_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# halves along the longer side until each part is small enough
+# split along the longer side
 proc split_loads {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]

@@ -1,9 +1,6 @@
-# The top's own logic (counters, APB, clock and test control, scan retiming) is fenced into
-# the centre region between u_tile3 and u_tile4 for global placement. Left free, the placer
-# spread counter logic into the bands under the tiles, whose wires then reached the centre
-# through detours and missed setup by 1.5 ns (run top-9). The region is made here, after the
-# scan flops were made again, and before the port buffers exist. The bands of the centre
-# itself are left out of it, so that the exchange ports' buffers sit at their pins.
+# the top logic is fenced between u_tile3 and u_tile4 for global placement, because left free
+# it spread under the tiles and missed setup by 1.5 ns (run top-9)
+# the centre bands stay outside the region so that the exchange port buffers sit at their pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set centre_low [expr {double([[[$block findInst u_tile3] getBBox] xMax]) / $dbu}]

@@ -76,7 +76,7 @@ proc place_at {name edge layer position} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size($layer) -force_to_die_boundary
 }
 
-# alternate pins between two layers, each spread evenly over its own tracks
+# pins on two alternating layers
 proc place_on_two_layers {names edge first second axis low high} {
   set on_first {}
   set on_second {}
@@ -130,7 +130,7 @@ set east_tile [lindex [lindex $tiles 4] 1]
 set centre_low [um [[$west_tile getBBox] xMax]]
 set centre_high [um [[$east_tile getBBox] xMin]]
 
-# link ports above and crossbar ports below their own tile pins
+# link and crossbar ports
 set north_tracks [track_positions M5 x 0.5 [expr {$die_width - 0.5}]]
 foreach tile $tiles {
   lassign $tile index inst
@@ -147,7 +147,7 @@ foreach tile $tiles {
   }
 }
 
-# counter exchange under the centre, output k beside its input, on M5 and M7
+# counter exchange
 set exchange {}
 for {set k 0} {$k < 64} {incr k} {
   for {set b 0} {$b < 5} {incr b} {
@@ -163,7 +163,7 @@ set half [expr {[llength $exchange] / 2}]
 place_on_two_layers [lrange $exchange 0 [expr {$half - 1}]] south M5 M7 x [expr {$centre_low + 0.5}] [expr {$middle - $clock_gap}]
 place_on_two_layers [lrange $exchange $half end] south M5 M7 x [expr {$middle + $clock_gap}] [expr {$centre_high - 0.5}]
 
-# clock and resets in the middle of the exchange
+# clock and resets
 set control [port_bits clk]
 lappend control {*}[port_bits rst_n] {*}[port_bits cnt_rst_n]
 set tracks [track_positions M5 x [expr {$middle - $clock_gap + 0.3}] [expr {$middle + $clock_gap - 0.3}]]
@@ -171,8 +171,9 @@ foreach name $control x [spread $tracks [llength $control]] {
   place_at $name south M5 $x
 }
 
-# APB at the north band and test at the south band, on M4 and M6. Spread along the whole
-# edge, they overflowed the 3 um margin beside u_tile0 at global route.
+# apb and test ports
+# APB stays in the north band and test in the south band, because spread along the whole west
+# edge they overflowed the 3 um margin beside u_tile0
 set apb [port_bits apb_*]
 set test [port_bits test_*]
 set tile_low [um [[[lindex [lindex $tiles 0] 1] getBBox] yMin]]

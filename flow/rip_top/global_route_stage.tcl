@@ -3,9 +3,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
-# The top's scan chains end in the centre region and their ports stand at the west edge.
-# The stitching script's output buffer drives the whole 300 um, which repair does not buffer
-# because the net ends at a port, so repeaters are set along the south band every 50 um.
+# scan output repeaters every 50 um along the south band, because repair does not buffer the
+# 300 um nets from the centre to their west-edge ports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_y 3.0
@@ -58,12 +57,13 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 check_placement -verbose
 
-# The route allows overflow for the detailed router, since one M5 edge beside u_tile0 kept
-# overflowing after fifty rounds (run top-10), and so do the incremental routes of repair.
+# global route
+# overflow is left to the detailed router, because one M5 edge beside u_tile0 still overflowed
+# after fifty rounds (run top-10)
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-# timing against the budgets of the tree as it stands
+# timing on the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(TREE_SDC)
@@ -73,10 +73,9 @@ report_worst_slack -min
 report_tns
 set_dont_use $::env(DONT_USE_CELLS)
 
-# repair on global route parasitics at both corners
-# Nets up to 238 um long stayed single on the south band, one at 0.335 ns of slew at SS in
-# sign-off, and the path to test_shift_phase crossed 300 um (run top-14): no wire is left
-# over 150 um.
+# repair on global route parasitics
+# wires are capped at 150 um, because unbuffered 238 um nets on the south band reached 0.335 ns
+# of slew at SS in sign-off (run top-14)
 set arguments {-verbose -max_wire_length 150}
 foreach {variable flag} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
   if {[env_var_exists_and_non_empty $variable]} { lappend arguments $flag $::env($variable) }

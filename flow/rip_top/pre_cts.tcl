@@ -1,10 +1,8 @@
 source [file join [file dirname [info script]] .. clock_rc.tcl]
 
-# The APB clock mux takes the top's gated clock as its test-mode input. The tree builder takes
-# that mux pin for a macro sink whose latency it cannot trace (CTS-0179 on every APB register)
-# and balanced it with a chain of 26 delay buffers, so that in capture and shift the APB
-# registers were clocked 590 ps after the core registers they share scan chains with (run
-# top-10). The pin is taken off the net here and hung on the built tree by clock_tree.tcl.
+# the test input of the APB clock mux is taken off the tree and reconnected after it, because
+# the builder treated it as an untraceable macro sink (CTS-0179) and put 26 delay buffers in front,
+# which clocked the APB registers 590 ps late in capture and shift (run top-10)
 set block [ord::get_db_block]
 set top_clock [[[$block findInst u_clkctl.u_gate_top.u_icg] findITerm GCLK] getNet]
 set ::apb_test_clock {}

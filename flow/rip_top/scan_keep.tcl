@@ -1,4 +1,4 @@
-# flops left off the top chains, by name pattern, with the reason
+# flops left off the chains
 set scan_keep {
   {^u_clkctl\.}
   "clock control (divider, capture window, gate enables, scan enable and the synchronizers of the update toggle and wrapper reset)"

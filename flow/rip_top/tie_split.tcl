@@ -1,4 +1,4 @@
-# every load more than 20 um from its tie cell gets a tie cell of its own
+# split distant tie loads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set split 0

@@ -10,8 +10,8 @@ read_db $::env(HANDOFF_TOP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Signal pins and the M1 to M7 cover come from the bloated abstract. M8 and M9 carry
-# only the supply grid, so they are obstructed by its shapes, from the exact abstract.
+# M1 to M7 come from the bloated abstract, but M8 and M9 carry only the supply grid and are
+# obstructed by its exact shapes
 write_abstract_lef -bloat_occupied_layers $work/rip_top_bloat.lef
 write_abstract_lef $work/rip_top_exact.lef
 
@@ -52,7 +52,7 @@ proc intersect {a b} {
   return [list $x0 $y0 $x1 $y1]
 }
 
-# the parts of a rectangle outside a cut
+# rectangle minus cut
 proc subtract {rect cut} {
   set inner [intersect $rect $cut]
   if {$inner eq {}} {
@@ -75,7 +75,7 @@ proc rect_text {rect} {
   return [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
 }
 
-# supply straps of each net on M8 and M9
+# M8 and M9 supply straps
 foreach net {VDD VSS} {
   foreach layer {M8 M9} {
     set straps($net,$layer) {}
@@ -94,8 +94,8 @@ foreach net {VDD VSS} {
   }
 }
 
-# Bumps, from the feed points that the IR analysis uses: three on the M9 strap under each
-# bump, 6 um apart. Each supply pin covers the 12 um square around them on M9 and M8.
+# bump pins
+# each covers the 12 um square on M8 and M9 around the three IR feed points of its bump
 set reach 6.0
 set bumps {}
 foreach line [read_lines $::env(HANDOFF_BUMPS)] {
@@ -156,7 +156,7 @@ foreach net {VSS VDD} use {GROUND POWER} {
   puts "$net: $count bump pins on M9 and M8"
 }
 
-# routing layers only, the implant layers of the bloated abstract are dropped
+# routing layers only
 set routing {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -192,7 +192,7 @@ foreach layer $routing {
 }
 lappend obstruction_text "  END"
 
-# signal pins as written, then the supply pins and the obstructions
+# merged abstract
 set lines [read_lines $work/rip_top_bloat.lef]
 set text {}
 set pin {}
@@ -235,7 +235,7 @@ set file [open $output w]
 puts -nonewline $file [join $text "\n"]
 close $file
 
-# read back as the integrator's tools will
+# read back
 read_lef $output
 set master [[ord::get_db] findMaster rip_top]
 if {$master eq "NULL" || [llength [$master getMTerms]] != $signal_pins + 2} {

@@ -5,7 +5,7 @@ proc need_file {path} {
   }
 }
 
-# libraries of one corner, every vt flavour of the kit and the tile's own view
+# libraries
 set corner $::env(HANDOFF_CORNER)
 set lib_dir $::env(HANDOFF_LIB_DIR)
 foreach vt {L R SL} {
@@ -22,21 +22,19 @@ read_liberty $::env(HANDOFF_TILE_LIB)
 need_file $::env(HANDOFF_TOP_ODB)
 read_db $::env(HANDOFF_TOP_ODB)
 
-# The port budgets count from the mean arrival of the built tree, which needs the
-# parasitics in place before the constraints are read.
+# parasitics go in before the constraints, because the port budgets count from the mean arrival of the built tree
 need_file $::env(HANDOFF_TOP_SPEF)
 read_spef $::env(HANDOFF_TOP_SPEF)
 set ::clock_tree_built 1
 
-# the constraints see the mode and corner as they do at sign-off
+# mode and corner
 set mode $::env(HANDOFF_MODE)
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::env(TILE_VIEWS) [file dirname $::env(HANDOFF_TILE_LIB)]
 
-# Commands named in HANDOFF_SKIP are left out while the constraints are read, and each must
-# be met at least once.
+# commands named in HANDOFF_SKIP are dropped, and each must be met at least once
 set skipped {}
 if {[info exists ::env(HANDOFF_SKIP)]} {
   set skipped $::env(HANDOFF_SKIP)

@@ -9,7 +9,7 @@ import sys
 
 def commit():
     head = subprocess.run(['git', 'rev-parse', 'HEAD'], capture_output=True, text=True, check=True).stdout.strip()
-    # an untracked file marks the tree too, since a new script may have written a view
+    # an untracked file counts as a change, since a new script may have written a view
     status = subprocess.run(['git', 'status', '--porcelain'], capture_output=True, text=True, check=True).stdout
     changed = status.strip() != ''
     return head + ('-dirty' if changed else '')

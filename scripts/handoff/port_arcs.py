@@ -46,7 +46,7 @@ for line in lines:
     if match:
         kind = match.group(1)
 
-    # setup and hold as the block times them
+    # setup and hold
     match = re.match(r'\s*(rise|fall)_constraint\(scalar\) \{', line)
     if match:
         constraint = match.group(1)
@@ -62,7 +62,7 @@ for line in lines:
         replaced.add(('check',) + key)
         continue
 
-    # clocked outputs from the load sweep
+    # clocked outputs
     match = re.match(r'(\s*)cell_(rise|fall)\(\w+\) \{', line)
     if match and kind in ('rising_edge', 'falling_edge'):
         indent, transition = match.groups()

@@ -1,11 +1,8 @@
 suppress_message STA 1212
 source [file join [file dirname [info script]] load_top.tcl]
 
-# write_timing_model sets the derates aside and adds a load at the output's last driver only,
-# which misses the wire behind it (up to 10 ps at SS on the scan and exchange outputs). The
-# port arcs are therefore timed again here with the derates of the constraints, the inputs
-# once and the clocked outputs at a sweep of loads. Every phase clock is divided from clk,
-# and its registers count from the clk edge that opens the phase.
+# port arcs are timed again with the derates and a load sweep, because write_timing_model drops
+# the derates and puts the load at the last driver, missing up to 10 ps of wire at SS
 proc clock_source {clock} {
   if {[get_property $clock is_generated]} {
     return clk
@@ -13,7 +10,7 @@ proc clock_source {clock} {
   return [get_full_name [lindex [get_property $clock sources] 0]]
 }
 
-# setup and hold at the inputs, the worst over every register that an input reaches
+# input setup and hold
 set file [open $::env(HANDOFF_INPUT_ARCS) w]
 puts $file "port\tcheck\tclock\tclock_edge\ttransition\tvalue_ps"
 foreach port [all_inputs] {
@@ -49,7 +46,7 @@ foreach port [all_inputs] {
 }
 close $file
 
-# clock to output, the late arrival at each load
+# clock to output
 set file [open $::env(HANDOFF_LOAD_SWEEP) w]
 puts $file "port\tclock\tclock_edge\ttransition\tload_ff\tarrival_ps"
 foreach load {0 1 2 4 8 16 32 64} {
@@ -95,11 +92,9 @@ close $file
 set_load 0 [all_outputs]
 read_spef $::env(HANDOFF_TOP_SPEF)
 
-# A Liberty arc can refer only to a port, and the phase clocks are generated on gate outputs
-# inside the block, so write_timing_model would drop every arc that they capture or launch.
-# They are deleted before the model is written, and each phase's registers are then timed
-# from the clk edge that opens the phase, through the same gates. The timer must not run
-# again after this, because the port delays that referred to them are gone.
+# the phase clocks are deleted so that their registers are timed from clk through the same gates,
+# because a Liberty arc can refer only to a port and write_timing_model would drop their arcs
+# the timer must not run again after this, because the port delays that referred to them are gone
 set generated {}
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {

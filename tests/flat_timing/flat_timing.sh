@@ -17,7 +17,7 @@ tile_spef_slow=${6:-}
 tile_spef_fast=${7:-}
 threads=${THREADS:-4}
 
-# one sta session for each mode and corner, a few at a time
+# one session per mode and corner
 for mode in func capture shift shift_aligned; do
   for corner in slow fast; do
     echo "$mode $corner"

@@ -3,9 +3,8 @@ source [file join [file dirname [info script]] load_flat.tcl]
 set mode $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
 
-# The timer lists an endpoint whose hold check alone is excepted (the first
-# stage of a reset synchronizer) as unconstrained, so only endpoints without
-# a setup check are counted.
+# only endpoints without a setup check count, because the timer also lists those with only
+# their hold check excepted (first synchronizer stages) as unconstrained
 check_setup -verbose -unconstrained_endpoints > $report.unconstrained
 set unconstrained {}
 set hold_only {}

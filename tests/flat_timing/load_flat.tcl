@@ -6,7 +6,7 @@ proc need_file {path} {
   }
 }
 
-# one corner a session, with every vt flavour of the kit
+# libraries
 set corner $::env(FLAT_CORNER)
 set corner_tag [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(ASAP7_LIB_DIR)
@@ -19,7 +19,7 @@ foreach vt {L R SL} {
   }
 }
 
-# the top and every tile copy, linked as one design
+# flat netlist
 need_file $::env(FLAT_TILE_NETLIST)
 need_file $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_TILE_NETLIST)
@@ -32,7 +32,7 @@ if {[llength $tiles] != 8} {
   exit 1
 }
 
-# parasitics of each level, the tile's once per copy
+# parasitics
 set parasitics none
 if {$::env(FLAT_TOP_SPEF) ne "" || $::env(FLAT_TILE_SPEF) ne ""} {
   need_file $::env(FLAT_TOP_SPEF)
@@ -48,15 +48,13 @@ set sdc $::env(FLAT_SDC)
 need_file $sdc
 set ::env(SIGNOFF_MODE) 1
 set ::env(SIGNOFF_ROLE) $corner
-# The port budgets count from the mean clock arrival of the built tree. Read without this
-# flag, they counted from an ideal clock and every port path was off by the insertion delay.
+# the flag makes port budgets count from the mean arrival of the built tree, not an ideal clock
 if {$parasitics eq "extracted"} {
   set ::clock_tree_built 1
 }
 
-# The top's sign-off takes that mean over the top's own registers, since each tile is a
-# macro there. The tiles' clock pins are cut while the constraints are read, so that the
-# mean leaves the tiles' registers out here too and the budgets count from the same edge.
+# tile clock pins are cut while the constraints are read, so that the mean arrival leaves the
+# tile registers out as it does in the sign-off of the top
 set tile_clock_pins [get_pins -quiet -of_objects [get_nets -quiet u_tile*/clk] -filter "direction == input"]
 if {[llength $tile_clock_pins] < 8} {
   puts "error: [llength $tile_clock_pins] clock inputs found behind the tiles' clock pins"
@@ -65,10 +63,8 @@ if {[llength $tile_clock_pins] < 8} {
 }
 set_disable_timing $tile_clock_pins
 
-# A tile's clock pin is a hierarchical pin here, and OpenSTA crashes later on a port delay
-# that refers to one. While the constraints are read, such a reference moves to the output
-# that drives the pin. Its edge is 1 ps to 4 ps earlier than the pin's in the top's
-# sign-off, which sees the view's pin capacitance in place of the tile's clock net.
+# a port delay referred to a tile clock pin is moved to the output that drives it, because
+# OpenSTA crashes on a hierarchical reference pin (the edge is 1 to 4 ps early against sign-off)
 proc tile_reference {command args} {
   set index [lsearch -exact $args -reference_pin]
   if {$index >= 0} {
@@ -98,16 +94,15 @@ rename flat_set_input_delay set_input_delay
 rename flat_set_output_delay set_output_delay
 unset_disable_timing $tile_clock_pins
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# the shift modes the tiles' clock gates are timed as if SE were low. The
-# gated clock then arrives as it does in silicon, with the enable timed too.
+# in shift the tile clock gates are timed with SE low, because OpenSTA passes no clock edge
+# through an ICG whose SE is held at 1
 set shift_mode [string match *shift* [file tail $sdc]]
 if {$shift_mode} {
   set gate_test_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
   set_case_analysis 0 $gate_test_pins
 }
 
-# a routed design has its clock tree, a placed one is timed with ideal clocks
+# clocks
 if {$parasitics eq "extracted"} {
   set_propagated_clock [all_clocks]
 }

@@ -172,7 +172,7 @@ def main():
                               f'block {reference:.1f} ps, no arc in the model')
             continue
         index, values = arcs[key]
-        # the timer adds the model pin's own capacitance to the load it drives
+        # the timer adds the pin capacitance of the model to the load
         load = float(row['load_ff']) + capacitance[row['port']] if row['load_ff'] else 0.0
         value = interpolate(index, values, load)
         if not judged:

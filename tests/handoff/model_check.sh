@@ -9,8 +9,8 @@ root=$(cd "$here/../.." && pwd)
 mkdir -p "$work"
 rm -f "$work"/*.tsv "$work"/*.rpt "$work"/*.log
 
-# the block's own port timing, one openroad session for each mode and corner, two at a time,
-# with the constraints' loads and without their driving cell, as the models are written
+# reference port timing
+# loads are kept and the driving cell dropped, as when the models are written
 for mode in func shift; do
   for corner in SS TT FF; do
     echo "$mode $corner"

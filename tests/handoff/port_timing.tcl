@@ -4,8 +4,7 @@ proc ps {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
 }
 
-# A phase clock is generated on a gate output inside the block, and the model refers its
-# registers to clk, which every phase is divided from.
+# phase clocks are referred to clk as in the model
 proc clock_port {clock} {
   if {[get_property $clock is_generated]} {
     return clk
@@ -24,9 +23,8 @@ set out [open $::env(HANDOFF_PORT_TIMING) w]
 puts $out "port\tkind\tclock\tclock_edge\ttransition\tvalue_ps\tload_ff"
 set rows 0
 
-# clock to output, the late arrival as the model gives it and the early one beside it.
-# Paths launched at an input are unclocked or carry no common clock pin in their tag, and
-# are left to the model's combinational arcs.
+# clock to output
+# paths launched at an input are left to the combinational arcs of the model
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 foreach port [all_outputs] {
@@ -71,7 +69,7 @@ foreach port [all_outputs] {
   }
 }
 
-# setup and hold at the inputs
+# input setup and hold
 foreach port [all_inputs] {
   if {[sta::is_clock_src [sta::get_port_pin_error port $port]]} {
     continue

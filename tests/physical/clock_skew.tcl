@@ -16,8 +16,7 @@ if {$parasitics ne "extracted"} {
 }
 
 # shift clocks on every pair gate
-# The tree builder clones the pair gates, so each phase is created again on every
-# gate whose enable comes from the same enable net as the original gate.
+# each phase is created again on every clone of its pair gate that the tree builder made
 proc through_buffers {pin direction} {
   set found {}
   set pending [list $pin]
@@ -78,7 +77,7 @@ if {$mode eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 
-# latency of each clock at a pin, for the given pin transitions, early or late
+# pin latencies
 proc latencies {pin transitions side} {
   set found {}
   foreach vertex [$pin vertices] {
@@ -100,7 +99,7 @@ proc latencies {pin transitions side} {
   return $found
 }
 
-# the transition on which a register pin clocks its outputs
+# active clock edge
 proc active_edge {pin} {
   set vertex [lindex [$pin vertices] 0]
   set edges [$vertex out_edge_iterator]
@@ -115,7 +114,7 @@ proc active_edge {pin} {
   return [dict get {rise rise fall fall ^ rise v fall} $active]
 }
 
-# registers of both levels, clock gates left out
+# registers
 set registers {}
 foreach pin [all_registers -clock_pins] {
   if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -123,7 +122,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-# defined figure: nominal arrivals, since the derates belong to the timing checks
+# nominal skew
+# the derates are off, because they belong to the timing checks
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 sta::worst_slack_cmd max
@@ -146,8 +146,7 @@ dict for {name entry} $registers {
   }
 }
 
-# information figure: the early and late derates of the constraints, with the
-# common path of each register pair removed where the two branches part
+# derated skew for information, common path removed
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 sta::worst_slack_cmd max
@@ -191,8 +190,8 @@ while {[llength $pending] > 0} {
   set pending $next
 }
 
-# Each node keeps, for every clock, the two latest late arrivals and the two
-# earliest early arrivals below it, each from a different branch.
+# each node keeps, per clock, the two latest late and two earliest early arrivals below it,
+# each from a different branch
 proc keep {list item better} {
   foreach kept $list {
     if {[lindex $kept 2] eq [lindex $item 2]} {
@@ -280,7 +279,7 @@ foreach name [lreverse $order] {
   }
 }
 
-# figures per clock
+# report
 set file [open $report w]
 foreach clock $clocks {
   if {$count($clock) == 0} {

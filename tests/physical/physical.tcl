@@ -32,7 +32,7 @@ proc um {block value} {
   return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-# standard cells of one level: logic cells, cell area with taps, SLVT cells, hold buffers and their area
+# cell figures
 proc cell_figures {block} {
   set figures [dict create cells 0 area 0.0 slvt 0 hold 0 hold_area 0.0]
   foreach inst [$block getInsts] {
@@ -78,7 +78,7 @@ if {$copies != 8} {
   exit 1
 }
 
-# the block counts the top's own cells once and the tile's eight times
+# block figures
 set block_figures [dict create]
 foreach key {cells area slvt hold hold_area} {
   dict set block_figures $key [expr {[dict get $top_figures $key] + 8 * [dict get $tile_figures $key]}]
@@ -103,14 +103,14 @@ foreach level {tile top block} {
     [format "under %.0f%%" $hold_share_max]
 }
 
-# tile utilization, reported against the floorplan's target
+# tile utilization
 set core [$tile getCoreArea]
 set core_area [um2 $tile [expr {[$core dx] * [$core dy]}]]
 set utilization [expr {100.0 * [dict get $tile_figures area] / $core_area}]
 puts [format "%-34s %-30s %-22s %s" "utilization tile" [format "%.1f%% of %.0f um2" $utilization $core_area] \
   [format "target %.0f%%" $utilization_target] INFO]
 
-# channels between neighbouring tiles, and between the inner tiles and the centre region
+# channels
 set tiles {}
 foreach inst [$top getInsts] {
   if {[[$inst getMaster] getName] eq "rip_tile"} {
@@ -131,8 +131,7 @@ for {set i 0} {$i < 7} {incr i} {
     [format "%.2f um" $gap] [format "at most %.0f um" $channel_max]
 }
 
-# The centre region is the span of the top's logic cells between the inner
-# tiles and beside them. Taps stand in every row, so they are left out.
+# centre region, taps left out
 set inner_west [[[lindex $tiles 3 1] getBBox] xMax]
 set inner_east [[[lindex $tiles 4 1] getBBox] xMin]
 set region_west $inner_east

@@ -21,7 +21,7 @@ done
 mkdir -p "$work"
 rm -f "$work"/*.log "$work/scan_tb.vvp"
 
-# the kit has models for RVT only, and the other vt flavours share their function
+# the kit models only RVT, so the other flavours are mapped to it
 sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$top_netlist" > "$work/rip_top.v"
 sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' "$tile_netlist" > "$work/rip_tile.v"
 
@@ -46,8 +46,8 @@ top_chains=$((top_chains + 1))
 echo "netlist: $tile_chains tile chains, $top_chains top chains"
 awk '{ printf "stitch report: %s chain %s, %s flops\n", $1, $2, $3 }' "$work/chains.txt"
 
-# Zero-delay flops race behind a built clock tree, where one branch has more buffers than
-# another, so a run-time copy of the sequential models gives flop and latch outputs 50 ps.
+# flop and latch outputs get 50 ps in a copy of the models, because zero-delay flops race
+# behind an unbalanced clock tree
 sed -E 's/^([[:space:]]*)buf \((Q|QN), /\1buf #(0.05) (\2, /' "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$work/seq_cells.v"
 
 iverilog -g2012 -o "$work/scan_tb.vvp" -s scan_tb \
@@ -63,7 +63,7 @@ if [ $? -ne 0 ] || [ ! -f "$work/scan_tb.vvp" ]; then
   exit 1
 fi
 
-# three independent runs, one process each
+# three runs
 for run in stagger aligned capture; do
   vvp -n "$work/scan_tb.vvp" +run=$run +chains="$work/chains.txt" > "$work/$run.log" 2>&1 &
 done

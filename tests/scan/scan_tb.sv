@@ -33,7 +33,7 @@ module scan_tb;
   logic [TOP_CHAINS-1:0]        test_top_scan_in;
   logic [TOP_CHAINS-1:0]        test_top_scan_out;
 
-  // functional inputs are held at zero so that a capture takes known values
+  // functional inputs held at zero
   rip_top dut (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -185,7 +185,7 @@ module scan_tb;
       fail($sformatf("%0d top chains in the stitch report, the netlist has %0d", top_seen, TOP_CHAINS));
   endtask
 
-  // wrapper access on test_wrck, with test_wso read just ahead of the rising edge
+  // wrapper access
 
   task automatic wrck_cycle(bit select, bit shift, bit capture, bit update, bit serial_in,
                             output logic serial_out);
@@ -330,11 +330,10 @@ module scan_tb;
     end
   endtask
 
-  // Data sampled at issued phase-0 edge e leaves a tile chain of length L on
-  // test_scan_out after edge e + L + 1, and a top chain after edge e + L - 1.
-  // Patterns are written as a string: 0 and 1 fill a chain, r is a burst of
-  // random bits. A random burst shorter than the chain keeps the simulation
-  // short, and every bit of it still passes every flop.
+  // data sampled at phase-0 edge e leaves a tile chain of length L after edge e + L + 1,
+  // and a top chain after edge e + L - 1
+  // patterns are strings in which 0 and 1 fill a chain and r is a burst of random bits
+  // a random burst shorter than the chain keeps the run short, and every bit still passes every flop
   task automatic flush(string name, string kind, int run_percent, bit known_start);
     int samples;
     int issued;
@@ -353,7 +352,7 @@ module scan_tb;
     while (issued < samples + longest + 2) begin
       bit run;
 
-      // outputs after the phase-0 edge that opened this period
+      // outputs
       if ((known_start || issued > longest + 2)
           && ($isunknown(test_scan_out) || (top_known && $isunknown(test_top_scan_out)))) begin
         string chains;
@@ -504,7 +503,7 @@ module scan_tb;
     read_chains();
     power_up();
     wir_check(WIR_FUNC);
-    // every chain through STAGGER, and the wrapper registers while shifting stands still
+    // staggered shift
     if (run_name == "stagger") begin
       wir_load(WIR_SHIFT | WIR_STAGGER);
       wir_check(WIR_SHIFT | WIR_STAGGER);
@@ -513,7 +512,7 @@ module scan_tb;
       flush("stagger", "01r", 90, 0);
     end
 
-    // every chain with STAGGER clear, entered from a staggered SHIFT
+    // aligned shift
     else if (run_name == "aligned") begin
       wir_load(WIR_SHIFT | WIR_STAGGER);
       repeat (40) @(negedge clk);
@@ -522,7 +521,7 @@ module scan_tb;
       flush("aligned", "01r", 90, 0);
     end
 
-    // one capture from known chains, then the captured bits come out and the chains shift again
+    // capture
     else if (run_name == "capture") begin
       wir_load(WIR_SHIFT | WIR_STAGGER);
       fill(longest + 2);

@@ -31,7 +31,7 @@ fi
 vvp -n "$work/xcheck.vvp" "$@" > "$work/xcheck.log" 2>&1
 grep -v -e '^ERROR' -e '^ *Time:' -e 'finish called' "$work/xcheck.log"
 
-# an assertion in the RTL that fails on unknown state counts as a failure too
+# failed RTL assertions count too
 assertions=$(grep -c '^ERROR' "$work/xcheck.log")
 if [ "$assertions" -ne 0 ]; then
   echo "error: RTL assertions failed $assertions times, first at:"

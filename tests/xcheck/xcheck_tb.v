@@ -36,7 +36,7 @@ module xcheck_tb;
   wire [8*TILE_CHAINS-1:0] test_scan_out;
   wire [TOP_CHAINS-1:0]    test_top_scan_out;
 
-  // every input is held at a known value and test_wrck stays low
+  // known inputs
   rip_top dut (
     .link0_valid       (1'b0),
     .link0_vc          (2'd0),
@@ -232,7 +232,7 @@ module xcheck_tb;
     forever #5.0 apb_clk = ~apb_clk;
   end
 
-  // control outputs, each with the first cycle in which it was unknown after reset
+  // control outputs
 
   localparam CONTROLS = 8 * 4 + 6;
 
@@ -298,7 +298,7 @@ module xcheck_tb;
     end
   endfunction
 
-  // power-up: every reset asserted together with clk running, then released
+  // power-up with every reset asserted
 
   initial begin
     rst_n = 0;
