@@ -1,6 +1,8 @@
 # tile closure stage
 TILE_ECO := $(BUILD)/results/asap7/rip_tile/eco
-TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco
+# the closure stages run with nothing beside them, so they take 14 threads
+CLOSURE_CORES ?= 14
+TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco NUM_CORES=$(CLOSURE_CORES)
 TILE_ECO_VIEWS := $(TILE_ECO)/rip_tile.lef $(TILE_ECO)/rip_tile_slow.lib $(TILE_ECO)/rip_tile_typical.lib $(TILE_ECO)/rip_tile_fast.lib
 
 .PHONY: tile-final tile-final-views
@@ -31,7 +33,7 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/6_final.gds scripts/tile_views.tcl
 
 # top closure stage
 TOP_ECO := $(BUILD)/results/asap7/rip_top/final
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=final
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=final NUM_CORES=$(CLOSURE_CORES)
 
 .PHONY: top-final top-final-image
 
