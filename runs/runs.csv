@@ -29,3 +29,5 @@ top-13,rip_top,GDS,27660,,,-128.5,-790.3,-15.5,4,1,65,top_flow_fixes.rst,"top fl
 top-14,rip_top,closure stage and sign-off,28655,3361,,-25.8,-200.7,-20.1,,0,55,top_flow_fixes.rst,"closure stage on the top-13 database with tile views re-timed with the derates: 657 tile-input drivers sized, 995 hold buffers, 5399 nets rerouted, no router violation; SIGNOFF FAIL (slack, electrical; sdc open as a fault of the command); setup and hold from sign-off, func at SS and FF"
 ci-7,both,detailed placement,,,56.0,,,,,,17,ci-7.rst,.ci/run from a clean clone of 66012bf with an empty HOME: 3 passed and 0 failed
 tile-10,rip_tile,closure trial (stopped),,,,0.3,0,2.6,,1832,45,top_flow_fixes.rst,"trial: input margins for the top (25 ps hold at link and crossbar inputs, 30 and 20 ps more setup at crossbar ready and count inputs); setup and hold with the margins from the global-route estimate; 252 cells to SLVT, 18 hold buffers, 619 nets rerouted; the detailed route stopped on DRT-1231 and its retry was stopped at 8,450 violations, so no routed tile"
+ci-8,both,detailed placement,,,56.0,,,,,,26,ci-8.rst,.ci/run from a clean clone of a2c17f0 with an empty HOME: 3 passed and 0 failed
+tile-11,rip_tile,closure stage and sign-off,22728,3269,63.0,6.8,0,0.8,,0,250,clean_run.rst,"clean make signoff from fed8e61, resumed at a2c17f0 for the closure stage: base identical to tile-8 (-4.68 ps), closure stage with input margins (252 cells to SLVT, 28 up, 175 hold buffers, every signal net routed again in 93 min on 14 threads); SIGNOFF PASS in both workloads; setup and hold from sign-off"
