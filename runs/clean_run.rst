@@ -118,11 +118,26 @@ The tile's sign-off judges its ports against its own budgets, so
 the input margins show only in the top's sign-off, which this run has not
 reached.
 
+The release run of the tile (``signoff run signoff/rip_tile.toml --release``
+on the same databases, 6 jobs, 26 minutes) passed the release bars, the run
+record among them::
+
+   SIGNOFF PASS rip_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+Top global route
+----------------
+
+The top's global route stage (on the tile-11 views) read, after its repairs
+and before detailed routing, ``worst slack max -10.04``, ``tns max -87.63``
+and ``worst slack min 4.73`` at the global-route estimate, against -128.5 ps
+of setup in the same stage of run top-13 on the tile-9 views. The run was
+stopped there.
+
 What is not done
 ----------------
 
 The top's flow began at 15:31 beside the tile's sign-off and had reached the
-global route stage when the run was stopped to land this record, so there is
+end of its global route stage when the run was stopped to land this record, so there is
 no top of this run, no top sign-off, no project check on its databases, no
 hand-off view and no release of the top. The project checks (scan shift,
 four-state reset, flat timing, physical figures, skew) were not run on the

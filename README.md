@@ -93,8 +93,9 @@ Open, with their figures in `signoff/pending`:
   detailed route took 153 minutes on 8 threads and its closure stage, which
   routes every signal net again, 93 minutes on 14. The top, its closure
   stage, the top's two sign-off runs and the project checks remain, and so do
-  the hand-off views from its databases and release 1.0. The tile's release
-  run is recorded in `runs/clean_run.rst`.
+  the hand-off views from its databases and release 1.0 of the top. The tile's
+  release run passed on the tile-11 databases (`SIGNOFF PASS rip_tile: 28
+  passed`, `runs/clean_run.rst`).
 
 ## Using it
 
