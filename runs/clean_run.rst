@@ -129,7 +129,7 @@ Top global route
 
 The top's global route stage (on the tile-11 views) read, after its repairs
 and before detailed routing, ``worst slack max -10.04``, ``tns max -87.63``
-and ``worst slack min 4.73`` at the global-route estimate, against -128.5 ps
+and ``worst slack min 4.73`` at the global-route estimate, against -157.1 ps
 of setup in the same stage of run top-13 on the tile-9 views. The run was
 stopped there.
 
