@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design base_6_final.odb base_6_final.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 proc report_state {title} {
@@ -31,6 +32,57 @@ report_state "routed, extracted"
 
 set before [snapshot]
 
+# tile clock trim
+# the tree delays each tile clock in 20 ps steps and leaves it up to 20 ps early, so tiles whose
+# crossbar ready inputs miss setup at SS (-5.2 ps at u_tile7, clean run) get delay buffers moved
+# from SLVT to RVT, about 10 ps at SS and 3 ps of input hold at FF each, chosen on the extracted
+# wires and applied once the incremental route has started
+proc tile_inputs {tile} {
+  set pins {}
+  foreach pin [get_pins u_tile$tile/*] {
+    if {[get_property $pin direction] eq "input" && ![string match */clk [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst_slack {kind pins} {
+  set path [find_timing_paths -path_delay $kind -to $pins -group_path_count 1 -endpoint_path_count 1]
+  return [get_property $path slack]
+}
+
+set trims {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  set pins [tile_inputs $tile]
+  set setup [worst_slack max $pins]
+  set hold [worst_slack min $pins]
+  set first_setup $setup
+  set first_hold $hold
+  set moved {}
+  foreach inst [lsort [lmap cell [get_cells clock_delay_tile${tile}_*] {get_full_name $cell}]] {
+    if {$setup >= 6.0} break
+    replace_cell $inst BUFx4_ASAP7_75t_R
+    set next_setup [worst_slack max $pins]
+    set next_hold [worst_slack min $pins]
+    if {$next_hold < 12.0} {
+      replace_cell $inst BUFx4_ASAP7_75t_SL
+      break
+    }
+    set setup $next_setup
+    set hold $next_hold
+    lappend moved $inst
+  }
+  foreach inst $moved {
+    replace_cell $inst BUFx4_ASAP7_75t_SL
+    lappend trims $inst
+  }
+  if {[llength $moved] > 0} {
+    utl::info FLW 900 [format "u_tile%d clock: %d delay buffers to RVT, input setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+      $tile [llength $moved] $first_setup $setup $first_hold $hold]
+  }
+}
+
 # incremental global route
 # it starts before any edit, because nets made earlier get no route (EST-0005), and
 # detailed_placement runs only to set up the legaliser grid that insert_buffer needs
@@ -38,6 +90,9 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental -allow_congestion
+foreach inst $trims {
+  replace_cell $inst BUFx4_ASAP7_75t_R
+}
 estimate_parasitics -global_routing
 report_state "global route estimate"
 detailed_placement
