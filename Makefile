@@ -100,7 +100,7 @@ top-early:
 
 top-image: $(TOP)/3_place.odb
 	IMAGE_DB=$< IMAGE_DEF=$(TOP)/3_place.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(TOP)/3_place.def runs/rip_top_place.png 1400 $(TILE)/rip_tile.lef
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP)/3_place.def runs/rip_top_place.png 1400 $(TILE_ECO)/rip_tile.lef
 
 top-bumps: $(TOP)/2_floorplan.odb
 	cp $(TOP)/power_sources.toml flow/rip_top/power_sources.toml
@@ -151,9 +151,9 @@ $(TILE_VIEWS) &: $(TILE)/6_final.gds scripts/tile_views.tcl
 	$(TILE_FLOW) CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_typical run
 	$(TILE_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_fast run
 
-tile-final-image: $(TILE)/6_final.gds
-	IMAGE_DB=$(TILE)/6_final.odb IMAGE_DEF=$(TILE)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(TILE)/6_image.def runs/rip_tile_route.png 480
+tile-final-image: $(TILE_ECO)/6_final.gds
+	IMAGE_DB=$(TILE_ECO)/6_final.odb IMAGE_DEF=$(TILE_ECO)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(TILE_ECO)/6_image.def runs/rip_tile_route.png 480
 
 top-cts: $(TOP)/4_cts.odb
 

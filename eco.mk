@@ -52,4 +52,4 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(TILE_ECO)/6_final.gds
 
 top-final-image: $(TOP_ECO)/6_final.gds
 	IMAGE_DB=$(TOP_ECO)/6_final.odb IMAGE_DEF=$(TOP_ECO)/6_image.def $(OPENROAD) -exit -no_init scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_image.py $(TOP_ECO)/6_image.def runs/rip_top_route.png 1400 $(TILE)/rip_tile.lef
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_ECO)/6_image.def runs/rip_top_route.png 1400 $(TILE_ECO)/rip_tile.lef

@@ -8,6 +8,9 @@ import klayout.lay as lay
 
 def_file, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 extra_lefs = [os.path.abspath(lef) for lef in sys.argv[4:]]
+missing = [lef for lef in extra_lefs if not os.path.isfile(lef)]
+if missing:
+    sys.exit("error: no LEF at " + ", ".join(missing))
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 options = db.LoadLayoutOptions()
