@@ -9,11 +9,11 @@ group. What is seen at its ports is specified in the interface manual
 (Coimbrite-RIP interface), and its structure, sizes and margins in the
 specification (Coimbrite-RIP specification).
 
-The figures in this manual are those of the final databases, which are the
-tile after its closure stage (run tile-9) and the top after its closure stage
-(run top-14). The tile is signed off. The top is not, because its sign-off
-ends OPEN with two items, which are listed with the other risks in section
-`Known risks`_.
+The figures in this manual are those of the final databases of the clean
+``make signoff``, which are the tile after its closure stage (run tile-11)
+and the top after its closure stage (run top-16). The tile is signed off. The
+top is not, because its sign-off ends OPEN on two items, which are listed
+with the other risks in section `Known risks`_.
 
 
 Placement
@@ -88,8 +88,8 @@ own net.
    ================ ============ ============ ============ ============
    workload         block        eight tiles  top cells    run
    ================ ============ ============ ============ ============
-   func             42.48 mW     35.58 mW     6.89 mW      top-14
-   staggered shift  60.54 mW     54.72 mW     5.82 mW      top-14
+   func             42.32 mW     35.90 mW     6.43 mW      top-16
+   staggered shift  60.45 mW     55.00 mW     5.44 mW      top-16
    ================ ============ ============ ============ ============
 
 Static drop is judged from the feed points under the bumps to every cell.
@@ -100,15 +100,16 @@ tiles' M6 pins, and 0.6% for the tile, from its pins to its rails. The whole
 3% lies inside the block, so the drop in the package, the bumps and any chip
 grid above the feed points must come out of the chip's own budget.
 
-.. table:: Worst static drop of the block at workload power (runs tile-9 and top-14)
+.. table:: Worst static drop of the block at workload power (runs tile-11 and top-16)
 
    ================ ======== ======== ============================================
    workload         VDD      VSS      worst place
    ================ ======== ======== ============================================
-   func             1.707%   1.198%   clock repeater at the south-west corner of
-                                      the centre region (both rails)
-   staggered shift  1.731%   1.342%   the same repeater (VDD), inside u_tile3
-                                      (VSS)
+   func             1.602%   1.361%   pair-gate clock buffer at the south-west
+                                      corner of the centre region (both rails)
+   staggered shift  1.556%   1.438%   clock repeater at the same corner (VDD),
+                                      clock buffer in the south band between
+                                      u_tile2 and u_tile3 (VSS)
    ================ ======== ======== ============================================
 
 The IR drop run record (Static IR drop of both workloads) gives the figures
@@ -125,7 +126,7 @@ Clocks and shift phases
    clock           pin                          period    notes
    =============== ============================ ========= ==========================================
    ``clk``         south edge, centre           0.909 ns  every mode, mean arrival at the top's
-                                                          registers 0.630 ns at SS (run top-14)
+                                                          registers 0.601 ns at SS (run top-16)
    ``apb_clk``     west edge, APB pins          10 ns     asynchronous to ``clk``
    ``test_wrck``   west edge, test pins         10 ns     asynchronous to ``clk``, stopped in the
                                                           field
@@ -234,7 +235,7 @@ of a tile on those phases count from the tile's clock pin plus the insertion
 delay that the tile's timing view gives at the corner (the late insertion for
 input setup and output hold, the early one for input hold and output setup).
 
-Run top-14 was signed off with these constraints. The sign-off sdc check
+Run top-16 was signed off with these constraints. The sign-off sdc check
 reads the budgets of tiles 1 to 6 as counted from the mean clock arrival and
 fails them. That failure stands in ``signoff/pending`` as a fault of the
 command, and ``make shift-budgets`` holds every such port to its budget at SS,
@@ -332,12 +333,10 @@ that shows it.
      - The tiles carry ``cnt``, ``cfg``, ``ev`` and ``rd`` through themselves
        on buffers, so the top needs no channel and the buses stay on the
        tiles' layers (M1 to M6) under the top's straps on M7 to M9. The
-       tile's feedthrough buffers were swapped to SLVT (``cnt_in[352]`` to
-       ``cnt_out[352]`` from -4.7 ps to +7.0 ps).
-     - tile-9 and top-14. The 160-load counter net is split by the flow's
-       fanout tree and no longer misses slew. Open for setup at SS on one
-       count input of u_tile7 (-15.5 ps), which sign-off and flat timing
-       agree on
+       tile's feedthrough buffers were swapped to SLVT, and the top's closure
+       stage sizes up every driver of a tile input with over 50 ps of slew.
+     - tile-11 and top-16. Met: func setup +5.3 ps at SS and hold +4.7 ps at
+       FF at the top, slew and capacitance within their limits
    * - one register stage of wire between the centre and the end tiles
      - The top event register is the only stage, and u_tile0's event crosses
        four tiles of feedthrough in one cycle.
@@ -345,40 +344,41 @@ that shows it.
        group). Met for the event path
    * - 136-bit buses on the tiles' short edges
      - Link pins on the tile's north edge and crossbar pins on its south
-       edge, with the block's pins on M5 straight above and below them.
-     - tile-9 and top-14, no DRC violation, LVS clean. Open for the crossbar
-       ready inputs, whose window inside the tile is too narrow (setup
-       -25.8 ps at SS into u_tile3, hold -20.1 ps at FF into u_tile0), and
-       for hold on the link inputs of u_tile0 (-11.5 ps at FF)
+       edge, with the block's pins on M5 straight above and below them. The
+       tile's closure stage gives the crossbar ready inputs 30 ps of setup and
+       25 ps of hold margin, and the top's closure stage trims each tile's
+       clock in steps of about 10 ps.
+     - tile-11 and top-16, no DRC violation, LVS clean. Met in func and
+       capture (the crossbar ready inputs of u_tile4 to u_tile7 went from
+       -5.2 ps to +7.3 ps or more at SS)
    * - CRC trees and selector compares with SLVT capped at 32% of cells
-     - Tile setup closed at +7.0 ps at SS with SLVT at 24.5% of the tile's
-       cells, 20.0% at the top and 23.9% in the block.
-     - tile-9 and top-14. Met for SLVT
+     - Tile setup closed at +6.8 ps at SS with SLVT within its share (section
+       `Hand-off views`_ names the project check that measures it).
+     - tile-11 and top-16. Met for SLVT
    * - tile-to-top chain crossings in shift
      - Two phase-0 retiming flops per tile chain input and one per output,
        the two shift modes timed apart, and a shift simulation through every
        chain of the final netlists with STAGGER set and clear.
-     - top-14, the scan shift simulation passes with STAGGER set and clear.
-       Shift setup met except the core reset to u_tile1 (-9.2 ps at SS) and
-       ``test_shift_phase`` (-67.4 ps). Hold at FF open on the crossbar ready
-       inputs as in func
+     - top-16, the scan shift simulation passes with STAGGER set and clear
+       and after CAPTURE. Shift_aligned met. Staggered shift open on two
+       paths (below)
    * - shift power
-     - Staggered phases spread the shift edges. The block draws 60.54 mW in
-       staggered shift against 42.48 mW in func, and its drop stays within
+     - Staggered phases spread the shift edges. The block draws 60.45 mW in
+       staggered shift against 42.32 mW in func, and its drop stays within
        the limit in both.
-     - IR drop run record (Static IR drop of both workloads), 1.731% on VDD
+     - IR drop run record (Static IR drop of both workloads), 1.556% on VDD
        at workload power against 2.4%. Met for static drop
 
-The top's items stand in ``signoff/pending`` with their figures:
+The top's open items stand in ``signoff/pending`` with their figures:
 
-* Setup at SS on the crossbar ready inputs of tiles 2 to 7 (up to -25.8 ps)
-  and hold at FF on those of tiles 0, 1 and 6 (up to -20.1 ps), since the
-  tile's window between its setup and hold at those pins is too narrow.
-* Output setup on ``test_shift_phase``, -32.6 ps in func and -67.4 ps in
-  shift, on a 300 um path to the west edge with no repeater.
-* Slew on two long nets, one of them the ``test_wrck`` port net.
-* Hold buffers at 8.08% of the top's cell area (project script).
-* Flat timing fails on the same paths as sign-off, within 2 ps of it.
+* Staggered shift setup at SS on the core reset to u_tile1 (-5.9 ps), a
+  phase 0 to phase 1 path behind one buffer that drives the reset pins of
+  u_tile0 to u_tile2.
+* Staggered shift hold at FF from ``u_clkctl.phase_pulse[2]`` to
+  ``u_clkctl.gate_enable[3]`` (-0.6 ps).
+* The sign-off sdc check reads the staggered-shift budgets of tiles 1 to 6
+  against the wrong reference, a fault of the command (section `Port
+  budgets`_), with ``make shift-budgets`` in its place.
 
 Dynamic drop at the shift edges, abutment with the neighbouring layouts and
 the timing of the reduction tree itself have not been analysed.

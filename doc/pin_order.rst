@@ -13,9 +13,9 @@ that tile.
 The pin list (``doc/pin_list.csv``) gives every signal pin with its
 direction, layer, edge and centre, and is written from the final database by
 ``make pin-list``. The positions below are from the rip_top database of run
-top-11. The pin list written from run top-14 holds the same positions, since
-the floorplan places the pins and neither run changed it. Where the two
-differ, the list holds.
+top-11. The pin lists written from runs top-14 and top-16 (the final
+database) hold the same positions, since the floorplan places the pins and no
+later stage moves them. Where the two differ, the list holds.
 
 .. table:: Tile outlines
 

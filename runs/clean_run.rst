@@ -1,5 +1,5 @@
-Clean sign-off run, tile part (run tile-11)
-===========================================
+Clean sign-off run (runs tile-11, top-15 and top-16)
+===================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` was started at 10:42 in a fresh clone
 of commit ``fed8e61`` with an empty ``build/`` folder. The top's synthesis
@@ -124,22 +124,180 @@ record among them::
 
    SIGNOFF PASS rip_tile: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
 
-Top global route
-----------------
+Top flow
+--------
 
-The top's global route stage (on the tile-11 views) read, after its repairs
-and before detailed routing, ``worst slack max -10.04``, ``tns max -87.63``
-and ``worst slack min 4.73`` at the global-route estimate, against -157.1 ps
-of setup in the same stage of run top-13 on the tile-9 views. The run was
-stopped there.
+The top's flow began at 15:31 beside the tile's sign-off, on the tile-11
+views. Its global route stage read, after its repairs and before detailed
+routing, ``worst slack max -10.04``, ``tns max -87.63`` and ``worst slack min
+4.73`` at the global-route estimate, against -157.1 ps of setup in the same
+stage of run top-13 on the tile-9 views. The run was stopped there at the end
+of the previous session. In this session the checkout was given back its old
+file dates and ``make signoff SIGNOFF_RECORD=--record`` resumed. It ran the
+tile's two sign-off runs again (they are not file targets) beside the top's
+detailed route, with the same verdicts, and the top's routed database before
+its closure stage read::
+
+   worst slack max -5.16
+   tns max -18.33
+
+Every miss was a crossbar ready input of u_tile4 to u_tile7 at SS, against
+the mean arrival of the top's registers.
+
+Top closure stage, first attempt (run top-15)
+---------------------------------------------
+
+The closure stage of ``a2c17f0`` made the routed top worse::
+
+   [INFO FLW-0898] 537 drivers of tile inputs sized up for slew
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   worst slack max -30.41     (final report, after its detailed route)
+   tns max -413.35
+
+The session had no dont-use list, which the flow sets in each stage's own
+script, so hold repair chose ``HB4xp67`` cells, and one of them (127 ps at SS)
+went on the scan enable trunk right after ``u_clkctl.scan_enable``, ahead of
+every scan enable of the top and the tiles. ``u_tile0/test_se`` went from
++83.7 ps before the stage to -30.4 ps. The run's sign-off was stopped at
+its start.
+
+Top closure stage, second attempt (run top-16)
+----------------------------------------------
+
+Commit ``697e267`` sets the dont-use list in the closure stage and adds a
+tile clock trim. The tree delays each tile's clock in steps of one BUFx4
+(about 20 ps) and leaves it up to 20 ps early, so the stage moves delay
+buffers of a tile from SLVT to RVT, about 10 ps at SS and 3 ps of input hold
+at FF each, while the tile's worst input setup is under 6 ps and its input
+hold at FF stays above 12 ps. The choice is made on the extracted wires
+before any edit::
+
+   [INFO FLW-0900] u_tile4 clock: 1 delay buffers to RVT, input setup -2.6 to 7.3 ps at SS, hold 23.4 to 20.1 ps at FF
+   [INFO FLW-0900] u_tile6 clock: 2 delay buffers to RVT, input setup -5.1 to 15.3 ps at SS, hold 25.7 to 19.1 ps at FF
+   [INFO FLW-0900] u_tile7 clock: 2 delay buffers to RVT, input setup -5.2 to 15.1 ps at SS, hold 20.7 to 14.1 ps at FF
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0883] 20 cells added, 483 changed, 0 removed
+   [INFO FLW-0884] 3655 nets to route again
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 7.64       (final report)
+
+Tiles 1, 2, 3 and 5 got one buffer each as well. The stage took 29 minutes
+on 14 threads, 26 of them in the detailed route.
+
+Top sign-off
+------------
+
+Both sign-off runs of the top (6 jobs each, 87 minutes, 66 of them in the
+sdc check) ended::
+
+   SIGNOFF FAIL rip_top (not signed off): 26 passed; failed: electrical; open: slack, sdc
+   SIGNOFF FAIL rip_top_shift (not signed off): 26 passed; failed: electrical; open: slack, sdc
+
+Electrical failed only because its pending rows from run top-14 had nothing
+left under them (``nothing fails under the pending row rip_top:electrical:
+remove the row``). Those rows were removed afterwards, which makes the two
+verdicts OPEN on slack and sdc. Slack is met in func and capture at every
+corner. Staggered shift misses on two paths:
+
+* setup -5.9 ps at SS on ``core_reset_n`` to ``u_tile1/rst_n``, a phase 0 to
+  phase 1 path with 100 ps of uncertainty. One BUFx12 drives the reset pins of
+  u_tile0 to u_tile2 over 162 um, with 192 ps of slew at u_tile1.
+* hold -0.6 ps at FF on ``u_clkctl.phase_pulse[2]`` to
+  ``u_clkctl.gate_enable[3]``, whose flops sit behind three clock delay
+  buffers.
+
+The closure stage repairs against the func constraints alone, which time
+neither path (the reset path has +67 ps in func with 27 ps of uncertainty,
+and the clock control's phase registers are constant in func). The next
+closure run should give u_tile1's reset its own driver from the stage before
+and put one BUFx2 in front of each ``gate_enable`` input. That change was
+written but not run, so it is not in the flow.
+
+The sdc item is the known fault of the command on the staggered-shift
+budgets of tiles 1 to 6 (``[0.1653, 0.5493] ns against the mean clock
+arrival``, as in run top-14), which stays a pending row with ``make
+shift-budgets`` in its place.
+
+.. table:: Top sign-off, run top-14 against run top-16 (ps)
+
+   ================================== ======================= =======================
+   item                               top-14                  top-16
+   ================================== ======================= =======================
+   func setup, SS                     -25.8 (TNS -200.7)      +5.3
+   func setup, FF                                             +163.2
+   func hold, FF                      -20.1                   +4.7
+   capture hold, FF                                           +4.6
+   shift setup, SS                    -9.2                    -5.9
+   shift hold, FF                                             -0.6
+   shift_aligned setup, SS                                    +54.4
+   shift_aligned hold, FF                                     +6.5
+   slew, capacitance                  2 pins over at SS       pass
+   clock skew (sign-off)                                      44.3
+   power, func and shift              42.48, 60.54 mW         42.32, 60.45 mW
+   IR drop, func and shift (VDD)      1.707%, 1.731%          1.602%, 1.556%
+   DRC, LVS, router violations        0, clean, 0             0, clean, 0
+   placed cells, cell area            28,655, 3,361 um2       26,992, 3,235 um2
+   ================================== ======================= =======================
+
+Project checks
+--------------
+
+``make signoff`` then ran the project checks on the final databases and
+printed the verdicts::
+
+   rip_tile (build/signoff_tile): SIGNOFF PASS
+   rip_tile_shift (build/signoff_tile_shift): SIGNOFF PASS
+   rip_top (build/signoff_top): SIGNOFF FAIL
+   rip_top_shift (build/signoff_top_shift): SIGNOFF FAIL
+   project checks: FAIL
+
+.. table:: Project checks on the final databases (tile-11, top-16)
+
+   ==================== ======================================================================= ========
+   check                figures                                                                 result
+   ==================== ======================================================================= ========
+   scan shift           13 tile chains and 6 top chains, STAGGER set and clear, and capture     PASS
+   four-state reset     no control output unknown                                               PASS
+   flat timing          func +8.1 ps setup at SS, +0.8 ps hold at FF; capture and aligned       FAIL
+                        shift pass; staggered shift -27.5 ps setup at SS, -2.1 ps hold at FF
+   physical             SLVT 25.3% tile, 20.9% top, 24.7% block; hold buffers 5.63% tile,       PASS
+                        3.56% top, 5.39% block; channels 1.13 to 1.62 um
+   clock skew           clk 75.5 ps at SS and 50.1 ps at FF, shift clocks 30.9 to 42.1 ps,      PASS
+                        apb_clk 1.7 ps, test_wrck 0.3 ps
+   shift budgets        4,116 delays of tiles 1 to 6 at SS, TT and FF, none missing             PASS
+   ==================== ======================================================================= ========
+
+The skew is the spread of propagated clock arrival over every register of
+the clock at one corner, as the specification defines it. With late against
+early derates and the common path removed, the same script reads 144.6 ps for
+``clk`` at SS, 93.0 ps at FF and 56.6 to 113.1 ps for the shift clocks; the
+timing checks carry those derates themselves.
+
+Flat timing fails in staggered shift only. Its setup miss is the reset path of
+the sign-off miss, read 21.6 ps worse flat, because u_tile1's reset pin sees
+192 ps of slew and the view takes every input at 25 ps. The hold misses are
+the crossbar ready inputs of u_tile1 (-2.1 ps) and u_tile2 (-0.3 ps) at FF,
+which sign-off reads at +2.1 ps through the view, and the ``gate_enable``
+path that sign-off also reports. In staggered shift those inputs count from
+the tile's clock pin plus the view's early insertion (100.8 ps at FF), while
+the flop that misses sits 71 ps later in the tile's tree.
+
+Hand-off and release
+--------------------
+
+``make handoff HANDOFF_RUN=top-16``, ``make handoff-check`` and ``make
+pin-list`` were run on these databases (HANDOFF_RESULT). The top's release
+run, ``signoff run signoff/rip_top.toml --release -j 8``, ran at ``beb541d``
+(RELEASE_RESULT). The pin list of run top-16 holds the same positions as
+that of run top-14.
 
 What is not done
 ----------------
 
-The top's flow began at 15:31 beside the tile's sign-off and had reached the
-end of its global route stage when the run was stopped to land this record, so there is
-no top of this run, no top sign-off, no project check on its databases, no
-hand-off view and no release of the top. The project checks (scan shift,
-four-state reset, flat timing, physical figures, skew) were not run on the
-tile of this run either, since ``make signoff`` runs them on both levels at
-the end.
+* The two staggered-shift misses of the top. A closure-stage change that
+  gives u_tile1's reset a driver of its own from the stage before and puts
+  one BUFx2 in front of each ``gate_enable`` input was written but not run.
+* The crossbar ready hold in staggered shift seen by flat timing.
+* The tile's closure stage sets no dont-use list (175 ``HB4xp67`` hold
+  buffers in the tile).
+

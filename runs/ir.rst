@@ -6,9 +6,9 @@ times the power of each workload, which is 2.4% at the workload's own power.
 The drops of the two levels add, so sign-off judges the top at 1.8% and the
 tile at 0.6%. This record puts the two levels together for the functional
 workload (all eight ports at line rate, bench run ``workload``) and the
-staggered shift workload (bench run ``shift_power``) on the final databases,
-the top after its closure stage (run top-14) with the tile after its closure
-stage (run tile-9), from the whole sign-off runs at commit ``52f00af``.
+staggered shift workload (bench run ``shift_power``) on the final databases
+of the clean ``make signoff``: the tile after its closure stage (run tile-11)
+and the top after its closure stage (run top-16, commit ``697e267``).
 
 Runs read
 ---------
@@ -23,12 +23,12 @@ solver log and the DEF of the database.
    ============================== ======== ========= ==============================================================
    folder                         level    workload  run
    ============================== ======== ========= ==============================================================
-   build/signoff_tile             rip_tile func      tile-9, whole sign-off (``signoff/rip_tile.toml``), PASS
-   build/signoff_tile_shift       rip_tile shift     tile-9, whole sign-off as ``rip_tile_shift``, PASS
-   build/signoff_top              rip_top  func      top-14, whole sign-off, FAIL on slack and electrical, tiles
-                                                     counted from build/signoff_tile
-   build/signoff_top_shift        rip_top  shift     top-14, whole sign-off as ``rip_top_shift``, the same verdict,
-                                                     tiles counted from build/signoff_tile_shift
+   build/signoff_tile             rip_tile func      tile-11, whole sign-off (``signoff/rip_tile.toml``), PASS
+   build/signoff_tile_shift       rip_tile shift     tile-11, whole sign-off as ``rip_tile_shift``, PASS
+   build/signoff_top              rip_top  func      top-16, whole sign-off, ir and power passed; tiles counted
+                                                     from build/signoff_tile
+   build/signoff_top_shift        rip_top  shift     top-16, whole sign-off as ``rip_top_shift``, ir and power
+                                                     passed; tiles counted from build/signoff_tile_shift
    ============================== ======== ========= ==============================================================
 
 The maps and figures below come from:
@@ -47,7 +47,7 @@ Combined figure
 ---------------
 
 At the top the solver sees each tile as one instance that draws the power of
-the tile's own run (8 x 4.448 mW in func, 8 x 6.840 mW in shift), and it
+the tile's own run (8 x 4.487 mW in func, 8 x 6.875 mW in shift), and it
 joins all supply pins of a tile into one node. The voltage of that node is
 the top's drop at the tile's M6 pins. The tile's run takes its M6 pins as
 ideal and gives the drop from them to its cells. Inside tile *i* the block's
@@ -67,10 +67,10 @@ Results
    ========================== ============ ============
    figure                     func         shift
    ========================== ============ ============
-   block                      42.48 mW     60.54 mW
-   eight tiles                35.58 mW     54.72 mW
-   one tile                   4.448 mW     6.840 mW
-   top's own cells            6.89 mW      5.82 mW
+   block                      42.32 mW     60.45 mW
+   eight tiles                35.90 mW     55.00 mW
+   one tile                   4.487 mW     6.875 mW
+   top's own cells            6.43 mW      5.44 mW
    ========================== ============ ============
 
 .. table:: Worst static drop per rail, in percent of 0.7 V
@@ -79,35 +79,39 @@ Results
    level                              func     func     shift    shift    limit
                                       VDD      VSS      VDD      VSS
    ================================== ======== ======== ======== ======== ========
-   tile (from its M6 pins)            0.197    0.198    0.195    0.222    0.6
-   top (from the bumps)               1.707    1.198    1.731    1.269    1.8
-   top at the worst tile's pins       0.879    0.777    1.277    1.120
-   block, combined                    1.707    1.198    1.731    1.342    2.4
-   block at 1.25 times the power      2.134    1.497    2.163    1.677    3.0
-   bound (top worst + tile worst)     1.904    1.396    1.925    1.491
+   tile (from its M6 pins)            0.196    0.198    0.202    0.227    0.6
+   top (from the bumps)               1.602    1.361    1.556    1.438    1.8
+   top at the worst tile's pins       0.880    0.780    1.277    1.124
+   block, combined                    1.602    1.361    1.556    1.438    2.4
+   block at 1.25 times the power      2.002    1.701    1.945    1.797    3.0
+   bound (top worst + tile worst)     1.798    1.559    1.758    1.665
    ================================== ======== ======== ======== ======== ========
 
-In millivolts the combined figures are 11.95 (func VDD), 8.38 (func VSS),
-12.11 (shift VDD) and 9.39 (shift VSS). Every rail meets the requirement
-with a margin of 0.83 points or more at 1.25 times the power. The top's own
-VDD drop is within 0.07 points of its 1.8% share in both workloads.
+In millivolts the combined figures are 11.21 (func VDD), 9.53 (func VSS),
+10.89 (shift VDD) and 10.06 (shift VSS). Every rail meets the requirement
+with a margin of 0.99 points or more at 1.25 times the power, and the top's
+own drop stays within its 1.8% share on both rails in both workloads.
 
 .. table:: Where the worst drop lies (block coordinates in um, origin at the south-west corner)
 
    ============ =================== ==================================================================
    rail         place               cell and region
    ============ =================== ==================================================================
-   func VDD     (269.244, 14.040)   ``clock_repeater_1_17171``, south-west corner of the centre region
-   func VSS     (269.244, 13.770)   the same repeater
-   shift VDD    (269.244, 14.040)   the same repeater
-   shift VSS    (225.072, 88.560)   inside u_tile3, 7.84 mV at the tile's pins and 1.55 mV inside it
+   func VDD     (268.866, 8.100)    ``clkbuf_1_0_0_u_clkctl.pair[3].u_gate.gated_clk``, south-west
+                                    corner of the centre region
+   func VSS     (268.866, 7.830)    the same buffer
+   shift VDD    (269.298, 14.040)   ``clock_repeater_1_17101``, south-west corner of the centre region
+   shift VSS    (202.014, 5.670)    ``max_length7083``, south band under the channel between u_tile2
+                                    and u_tile3
    ============ =================== ==================================================================
 
-The top's worst points lie on the repeaters of the ``clk`` tree at the
-south-west corner of the centre region, about 35 um from the nearest bump of
-their net. In shift the tiles draw 54% more than in func, which raises the
-top's VDD drop at their pins from between 4.5 and 6.2 mV to between 6.7 and
-8.9 mV.
+The top's worst points lie on the ``clk`` tree and the pair-gate clocks at
+the south-west corner of the centre region and in the south band, about
+35 um from the nearest bump of their net. Inside the tiles the block's drop
+is the top's drop at the tile's pins plus the tile's own, at most 8.94 +
+1.41 mV (shift VDD, u_tile6), which stays below the top's own worst. In shift
+the tiles draw 53% more than in func, which raises the top's VDD drop at
+their pins from between 4.5 and 6.2 mV to between 6.7 and 8.9 mV.
 
 .. table:: Top's drop at each tile's supply pins (mV)
 
@@ -115,14 +119,14 @@ top's VDD drop at their pins from between 4.5 and 6.2 mV to between 6.7 and
    tile       func VDD func VSS shift    shift
                                 VDD      VSS
    ========== ======== ======== ======== ========
-   u_tile0    5.46     3.95     8.27     5.99
-   u_tile1    4.96     4.67     7.48     7.06
-   u_tile2    4.46     4.87     6.66     7.31
-   u_tile3    6.15     5.44     8.71     7.84
-   u_tile4    5.73     5.38     8.23     7.83
-   u_tile5    5.37     4.87     8.06     7.33
-   u_tile6    5.92     5.04     8.94     7.62
-   u_tile7    5.88     3.60     8.89     5.45
+   u_tile0    5.42     3.93     8.22     5.97
+   u_tile1    4.93     4.66     7.46     7.06
+   u_tile2    4.47     4.88     6.68     7.33
+   u_tile3    6.16     5.46     8.74     7.87
+   u_tile4    5.77     5.42     8.27     7.87
+   u_tile5    5.40     4.89     8.09     7.36
+   u_tile6    5.91     5.04     8.94     7.63
+   u_tile7    5.86     3.60     8.89     5.46
    ========== ======== ======== ======== ========
 
 The script's lines for the shift workload, with sign-off's own lines that it
@@ -131,15 +135,18 @@ repeats:
 ::
 
    workload shift: test=shift_power +top_scan_length=298 (top), test=shift_power +scan_length=300 (tile), mode shift, corner TT, supply 0.700 V
-     power: block 60.54 mW, tiles 54.72 mW (8 x 6.840 mW), top cells 5.82 mW
+     power: block 60.45 mW, tiles 55.00 mW (8 x 6.875 mW), top cells 5.44 mW
      VDD:
-       tile     1.36 mV  0.195 %  (limit 0.6 %)  at clkbuf_leaf_12_clk (38.556, 49.410) in the tile
-       top     12.11 mV  1.731 %  (limit 1.8 %)  at clock_repeater_1_17171 (269.244, 14.040), centre region
-       block   12.11 mV  1.731 %  (limit 2.4 %)  at (269.244, 14.040), centre region; x 1.25: 2.163 % (limit 3.0 %)
-       sign-off, top:  1.7307 % (at most 1.8), 12.1 mV at clock_repeater_1_17171 (269.244, 14.04)
-       sign-off, tile: 0.19471 % (at most 0.6), 1.36 mV at clkbuf_leaf_12_clk (38.556, 49.41)
+       tile     1.41 mV  0.202 %  (limit 0.6 %)  at clkload26 (22.950, 82.350) in the tile
+       top     10.89 mV  1.556 %  (limit 1.8 %)  at clock_repeater_1_17101 (269.298, 14.040), centre region
+       block   10.89 mV  1.556 %  (limit 2.4 %)  at (269.298, 14.040), centre region; x 1.25: 1.945 % (limit 3.0 %)
+       sign-off, top:  1.5557 % (at most 1.8), 10.9 mV at clock_repeater_1_17101 (269.298, 14.04)
+       sign-off, tile: 0.202 % (at most 0.6), 1.41 mV at clkload26 (22.95, 82.35)
    ...
    IR PASS
+
+The maps were drawn twice from the same folders and came out byte for byte
+the same.
 
 Maps
 ----
@@ -169,12 +176,12 @@ from ``runs/top_clock_route.rst``, since that run folder was reused.
 
 .. table:: Block drop (VDD, VSS, in %) by database
 
-   ============ ======================== ================ ================ ================
-   workload     top-9                    top-10           top-11           top-14
-   ============ ======================== ================ ================ ================
-   func         41.9, 2.05 (top alone)   1.482, 1.195     1.477, 1.192     1.707, 1.198
-   shift        48.557, 2.280            1.468, 1.431     1.469, 1.430     1.731, 1.342
-   ============ ======================== ================ ================ ================
+   ============ ======================== ================ ================ ================ ================
+   workload     top-9                    top-10           top-11           top-14           top-16
+   ============ ======================== ================ ================ ================ ================
+   func         41.9, 2.05 (top alone)   1.482, 1.195     1.477, 1.192     1.707, 1.198     1.602, 1.361
+   shift        48.557, 2.280            1.468, 1.431     1.469, 1.430     1.731, 1.342     1.556, 1.438
+   ============ ======================== ================ ================ ================ ================
 
 The top-9 grid had a followpin rail on the lower edge of the tiles that met
 the straps only at its ends (``runs/top_clock_route.rst``). With rows kept
@@ -182,7 +189,9 @@ the straps only at its ends (``runs/top_clock_route.rst``). With rows kept
 and the ECO of run top-11 moved the figures by less than 0.02 points. In run
 top-14 the clock tree's repeaters at the south-west corner of the centre
 region draw more (the top's own cells 6.89 mW against 6.58 mW), and VDD rose
-by 0.23 points there.
+by 0.23 points there. Run top-16 is a new build of the top from the clean
+run, with a different clock tree after its closure stage, and its VDD figure
+fell by 0.1 to 0.18 points while VSS rose by up to 0.16 points.
 
 Failing cases
 -------------
