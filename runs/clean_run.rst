@@ -211,7 +211,8 @@ neither path (the reset path has +67 ps in func with 27 ps of uncertainty,
 and the clock control's phase registers are constant in func). The next
 closure run should give u_tile1's reset its own driver from the stage before
 and put one BUFx2 in front of each ``gate_enable`` input. That change was
-written but not run, so it is not in the flow.
+written, but its one trial stopped on a script path error before its edits,
+so it is not in the flow.
 
 The sdc item is the known fault of the command on the staggered-shift
 budgets of tiles 1 to 6 (``[0.1653, 0.5493] ns against the mean clock
@@ -296,7 +297,9 @@ What is not done
 
 * The two staggered-shift misses of the top. A closure-stage change that
   gives u_tile1's reset a driver of its own from the stage before and puts
-  one BUFx2 in front of each ``gate_enable`` input was written but not run.
+  one BUFx2 in front of each ``gate_enable`` input was written. Its one
+  trial stopped on a script path error before its edits and was not run
+  again, so the change is not in the flow.
 * The crossbar ready hold in staggered shift seen by flat timing.
 * The tile's closure stage sets no dont-use list (175 ``HB4xp67`` hold
   buffers in the tile).

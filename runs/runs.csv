@@ -33,3 +33,4 @@ ci-8,both,detailed placement,,,56.0,,,,,,26,ci-8.rst,.ci/run from a clean clone 
 tile-11,rip_tile,closure stage and sign-off,22728,3269,63.0,6.8,0,0.8,,0,250,clean_run.rst,"clean make signoff from fed8e61, resumed at a2c17f0 for the closure stage: base identical to tile-8 (-4.68 ps), closure stage with input margins (252 cells to SLVT, 28 up, 175 hold buffers, every signal net routed again in 93 min on 14 threads); SIGNOFF PASS in both workloads; setup and hold from sign-off"
 top-15,rip_top,closure stage (stopped before sign-off),,,,-30.4,-413.4,,,0,30,clean_run.rst,"clean make signoff, top from the tile-11 views: routed base -5.16 ps; the closure stage had no dont-use list, hold repair put a 127 ps HB4xp67 on the scan enable trunk, so u_tile0/test_se fell to -30.4 ps (final report at SS); sign-off stopped at its start"
 top-16,rip_top,closure stage and sign-off,26992,3235,81.7,-5.9,-5.9,-0.6,,0,122,clean_run.rst,"closure stage of 697e267 on the same routed top: dont-use list set, tile clocks trimmed by 1 or 2 delay buffers to RVT (u_tile1 to u_tile7), 2 hold buffers, 3655 nets rerouted, no router violation; func +5.3 ps setup at SS and +4.7 ps hold at FF; misses only in staggered shift (setup and hold figures of the table); sign-off OPEN on slack and sdc once the electrical rows went; project checks pass but for flat timing in staggered shift"
+ci-9,both,detailed placement,,,56.1,,,,,,26,ci-9.rst,.ci/run from a clean clone of 6dd8657 with an empty HOME: 3 passed and 0 failed

@@ -35,7 +35,9 @@ Every figure comes from the clean `make signoff`: the tile of run tile-11
 stages before the top's closure stage are those of `a2c17f0`), sign-off
 1.6d, and the project checks on the same databases. WNS and worst hold are
 sign-off's, and TNS sums the endpoints that miss. IR figures are in
-`runs/ir.rst`, the hand-off views in `build/handoff` (`make handoff`).
+`runs/ir.rst`, the hand-off views in `build/handoff` (`make handoff`). CI
+(`.ci/run` from a clean clone with an empty HOME) passed on `6dd8657` (run
+ci-9, 3 passed, 0 failed).
 
 | target | requirement | rip_tile (tile-11) | rip_top (top-16) |
 |---|---|---|---|
@@ -78,7 +80,7 @@ Open, with their figures in `signoff/pending`:
   `gate_enable[3]`. The top's closure stage repairs against func alone,
   which times neither path. The fix (a driver of its own for u_tile1's reset
   and one hold buffer per gate enable input) is described in
-  `runs/clean_run.rst` and has not been run.
+  `runs/clean_run.rst` and has not been run to a result.
 * Flat timing in staggered shift: the same reset path reads -27.5 ps, since
   the tile's view takes every input at 25 ps of slew and u_tile1's reset pin
   sees 192 ps, and the crossbar ready inputs of u_tile1 and u_tile2 miss hold
@@ -103,11 +105,16 @@ ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and Icarus Verilog.
 | `make test` | the test command: lock, design, bench, coverage and mutants of both levels, the tile through placement, the floorplan check with its failing case, and the early sign-off of both levels |
 | `make signoff` | both levels to GDS with their closure stages, `signoff run` of both levels in the functional and the staggered-shift workload, the project checks, and each verdict |
 | `make tile-final`, `make top-final` | a level to its final database (the closure stage is the last) |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` with a manifest, and the check of the timing model |
+| `make handoff`, `make handoff-check`, `make pin-list` | the hand-off views in `build/handoff` with a manifest, the check of the timing model, and `doc/pin_list.csv` from the final database |
+| `signoff run signoff/rip_tile.toml --release`, the same for `rip_top.toml` | the release runs, after `make signoff` (give each its own `--out`) |
+| `make tile-final-image`, `make top-final-image` | the layout pictures in `runs/` |
 | `make checks CHECK_STAGE=6_final ...` | the project checks (`tests/README.rst`) |
 | `make tile-check`, `make tile-early`, `make top-early` | floorplan targets and early sign-off |
 
-`build/` holds every result and may be a link to a cache folder. Make judges
+A whole `make signoff` from a clean checkout takes about nine hours on a
+15-core machine, most of it in the tile's detailed route (153 minutes on 8
+threads), the tile's closure stage (93 minutes of routing on 14) and the
+top's sign-off (87 minutes). `build/` holds every result and may be a link to a cache folder. Make judges
 stages by file dates, so a fresh checkout over a kept `build/` gets old dates
 first (`git ls-files -z | xargs -0 touch -d 2026-01-01`) to resume from the
 stages already built. Run records are in `runs/` (`runs/runs.csv` lists every
