@@ -286,11 +286,40 @@ the flop that misses sits 71 ps later in the tile's tree.
 Hand-off and release
 --------------------
 
-``make handoff HANDOFF_RUN=top-16``, ``make handoff-check`` and ``make
-pin-list`` were run on these databases (HANDOFF_RESULT). The top's release
-run, ``signoff run signoff/rip_top.toml --release -j 8``, ran at ``beb541d``
-(RELEASE_RESULT). The pin list of run top-16 holds the same positions as
-that of run top-14.
+``make handoff HANDOFF_RUN=top-16`` and ``make pin-list`` were run on these
+databases in the clone at ``beb541d``, whose only changed file was the run
+table that ``--record`` writes, so the manifest names the commit
+``beb541d...-dirty``. It wrote 18 views in 72 minutes beside the release run
+and CI::
+
+   rip_tile merged: 8 placements in rip_top, shapes on 36 layers, 64.80 um x 83.16 um
+   abstract: 3741 signal pins, 26 bump pins, 598.86 um x 95.58 um
+   build/handoff/rip_top_func_FF.lib: 7445 setup and hold arcs and 3696 clocked output tables from 8 loads
+   manifest: 18 files of run top-16 at beb541da655e616d20abc383c729034a0e3bd406-dirty
+
+The SS and FF parasitics of each level are the same file (one SHA-256 in
+the manifest), because the kit has one set of RC rules, as sign-off notes.
+The check of the timing model (``make handoff-check``) had not finished when
+this record landed. Its comparison script (``tests/handoff/model_check.py``)
+was run by hand on the func port timing at SS and TT that the check had
+already written::
+
+   model check func SS: 11141 arcs compared, worst difference -0.31 ps (tolerance 2.0 ps), 0 misses, ... PASS
+   model check func TT: 11141 arcs compared, worst difference +0.25 ps (tolerance 2.0 ps), 0 misses, ... PASS
+
+The func model at FF and the three staggered-shift models were not compared
+with the block in this run, and the check's failing case was not run on
+these views.
+
+The top's release run, ``signoff run signoff/rip_top.toml --release -j 8``
+at ``beb541d`` (79 minutes), ended::
+
+   SIGNOFF FAIL rip_top (not signed off): 28 passed; failed: slack, sdc; not applicable: lock, antenna, rebuilt, faults
+
+The release bars leave nothing open, so the two pending items fail there.
+The tile's release run on the same tile databases passed (``SIGNOFF PASS
+rip_tile: 28 passed``, above). The pin list of run top-16 holds the same
+positions as that of run top-14.
 
 What is not done
 ----------------
@@ -303,4 +332,6 @@ What is not done
 * The crossbar ready hold in staggered shift seen by flat timing.
 * The tile's closure stage sets no dont-use list (175 ``HB4xp67`` hold
   buffers in the tile).
+* ``make handoff-check`` on the views of this run (four of its six models
+  not compared).
 

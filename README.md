@@ -21,8 +21,10 @@ bands above and below the tiles.
 built by one clean `make signoff` (started at `fed8e61`, resumed at
 `a2c17f0` and `697e267`, `runs/clean_run.rst`). The tile signs off in both
 workloads (`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11) and its
-release run passes. The top's sign-off (run top-16) ends OPEN on slack and
-sdc in both workloads, and its release run fails on the same items. Slack
+release run passes (`SIGNOFF PASS rip_tile: 28 passed`). The top's sign-off
+(run top-16) ends OPEN on slack and sdc in both workloads, and its release
+run fails on the same two items (`SIGNOFF FAIL rip_top: 28 passed; failed:
+slack, sdc`). Slack
 misses by 5.9 ps (setup) and 0.6 ps (hold) on two staggered-shift paths; sdc
 is a fault of the command on the staggered-shift budgets, with `make
 shift-budgets` in its place. `signoff/pending` gives every open item with
@@ -35,7 +37,10 @@ Every figure comes from the clean `make signoff`: the tile of run tile-11
 stages before the top's closure stage are those of `a2c17f0`), sign-off
 1.6d, and the project checks on the same databases. WNS and worst hold are
 sign-off's, and TNS sums the endpoints that miss. IR figures are in
-`runs/ir.rst`, the hand-off views in `build/handoff` (`make handoff`). CI
+`runs/ir.rst`. The hand-off views were built from the same databases
+(`make handoff`, 18 files). Their timing model agrees with the block within
+0.31 ps in func at SS and TT; the FF and staggered-shift models were not yet
+compared (`runs/clean_run.rst`). CI
 (`.ci/run` from a clean clone with an empty HOME) passed on `6dd8657` (run
 ci-9, 3 passed, 0 failed).
 
@@ -89,6 +94,8 @@ Open, with their figures in `signoff/pending`:
   count from the tile clock pin plus the view's insertion, as counted from
   the mean arrival (a fault of the command, signoff 1.6d). `make
   shift-budgets` stands in and passes.
+* `make handoff-check` on the final views: func at SS and TT pass (0.31 ps at
+  most), func at FF and the three staggered-shift models were not compared.
 * The tile's closure stage, like the top's before `697e267`, sets no dont-use
   list, so its hold repair used 175 `HB4xp67` cells, which the flow's list
   bars. The tile signs off with them (DRC 0, LVS clean), and the list is to
