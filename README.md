@@ -22,7 +22,9 @@ built by one clean `make signoff` (started at `fed8e61`, resumed at
 `a2c17f0` and `697e267`, `runs/clean_run.rst`). The tile signs off in both
 workloads (`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11) and its
 release run passes (`SIGNOFF PASS rip_tile: 28 passed`). The top's sign-off
-(run top-16) ends OPEN on slack and sdc in both workloads, and its release
+(run top-16) ended FAIL in both workloads only on its two electrical pending
+rows, which had nothing left under them and were removed after the run, and
+OPEN on slack and sdc; its release
 run fails on the same two items (`SIGNOFF FAIL rip_top: 28 passed; failed:
 slack, sdc`). Slack
 misses by 5.9 ps (setup) and 0.6 ps (hold) on two staggered-shift paths; sdc
