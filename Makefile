@@ -190,10 +190,10 @@ signoff-tile: $(TILE_ECO)/6_final.gds
 signoff-tile-shift: $(TILE_ECO)/6_final.gds
 	$(SIGNOFF) run signoff/rip_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(TILE_SHIFT_WORKLOAD) --out build/signoff_tile_shift
 
-signoff-top: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
+signoff-top: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 	$(SIGNOFF) run signoff/rip_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_top
 
-signoff-top-shift: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS)
+signoff-top-shift: $(TOP_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 	$(SIGNOFF) run signoff/rip_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(TOP_SHIFT_WORKLOAD) --out build/signoff_top_shift
 
 # project checks on the final databases
@@ -206,7 +206,7 @@ FINAL_CHECKS := CHECK_STAGE=6_final \
 # a failing run does not stop the others, and the verdicts are collected at the end
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 6
-signoff: $(TILE_ECO_VIEWS)
+signoff: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 	$(MAKE) --no-print-directory signoff-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory signoff-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory top-final; \
@@ -301,7 +301,8 @@ clock-skew-negative: check-netlists
 
 # staggered-shift budgets
 # sign-off reads the budgets of tiles 1 to 6 as counted from the mean arrival, although they count
-# from the tile clock pin plus the view's insertion, so this check takes the insertion back out
+# from the tile clock pin plus the mean arrival of the tile's registers, so this check takes that
+# arrival back out
 CHECK_SHIFT_TIMING ?= build/signoff_top/timing/shift
 
 shift-budgets: check-netlists

@@ -4,12 +4,15 @@ TILE_ECO := $(BUILD)/results/asap7/rip_tile/eco
 CLOSURE_CORES ?= 14
 TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco NUM_CORES=$(CLOSURE_CORES)
 TILE_ECO_VIEWS := $(TILE_ECO)/rip_tile.lef $(TILE_ECO)/rip_tile_slow.lib $(TILE_ECO)/rip_tile_typical.lib $(TILE_ECO)/rip_tile_fast.lib
+# the mean clock arrival of the tile's registers at each corner, where the top's staggered-shift
+# budgets of tiles 1 to 6 count from; the top's layout does not depend on it
+TILE_ECO_ARRIVAL := $(TILE_ECO)/rip_tile_slow.arrival $(TILE_ECO)/rip_tile_typical.arrival $(TILE_ECO)/rip_tile_fast.arrival
 
 .PHONY: tile-final tile-final-views
 
-tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS)
+tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 
-tile-final-views: $(TILE_ECO_VIEWS)
+tile-final-views: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 
 # the variant folder starts empty, so the ECO works on copies of the base results
 $(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_margins.py
@@ -30,6 +33,11 @@ $(TILE_ECO_VIEWS) &: $(TILE_ECO)/6_final.gds scripts/tile_views.tcl
 	$(TILE_ECO_FLOW) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_slow run
 	$(TILE_ECO_FLOW) CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_typical run
 	$(TILE_ECO_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_views.tcl RUN_LOG_NAME_STEM=6_views_fast run
+
+$(TILE_ECO_ARRIVAL) &: $(TILE_ECO_VIEWS) scripts/tile_arrival.tcl
+	$(TILE_ECO_FLOW) CORNERS=slow RUN_SCRIPT=$(CURDIR)/scripts/tile_arrival.tcl RUN_LOG_NAME_STEM=6_arrival_slow run
+	$(TILE_ECO_FLOW) CORNERS=typical RUN_SCRIPT=$(CURDIR)/scripts/tile_arrival.tcl RUN_LOG_NAME_STEM=6_arrival_typical run
+	$(TILE_ECO_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_arrival.tcl RUN_LOG_NAME_STEM=6_arrival_fast run
 
 # top closure stage
 TOP_ECO := $(BUILD)/results/asap7/rip_top/final

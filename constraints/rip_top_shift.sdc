@@ -75,8 +75,9 @@ set wrapper [at_mean_arrival test_wrck]
 
 # link and crossbar
 # the ports of tile i are timed on its phase, min(i, 7 - i)
-# phases 1 to 3 reach only tile registers, so they count from the tile clock pin plus the view
-# insertion at this corner, derated late for -max and output hold and early for -min and output setup
+# phases 1 to 3 reach only tile registers, so they count from the tile clock pin plus the mean
+# clock arrival of the tile's registers at this corner, which is where the tile's own constraints
+# count from, derated by 1.05 for input -max and output -min and by 0.95 for input -min and output -max
 # before the tree is built every budget counts from the clock alone
 set built [expr {[llength $phase0] > 2}]
 if {$built} {
@@ -88,16 +89,28 @@ if {$built} {
   if {![info exists ::env(SIGNOFF_ROLE)]} {
     error "staggered shift is timed one corner a session: set SIGNOFF_ROLE to slow, typical or fast"
   }
+  set file [open [file join $views rip_tile_$::env(SIGNOFF_ROLE).arrival]]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^mean_clock_arrival ([0-9.]+)$} $text -> arrival]} {
+    error "the tile arrival file at $views has no mean clock arrival"
+  }
+
+  # an arrival outside the view's clock tree paths comes from another tile database
   set file [open [file join $views rip_tile_$::env(SIGNOFF_ROLE).lib]]
   set text [read $file]
   close $file
   foreach kind {min max} {
-    if {![regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $kind] $text -> insertion($kind)]} {
+    if {![regexp [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $kind] $text -> tree($kind)]} {
       error "the tile view at $views has no $kind clock tree path"
     }
   }
-  set insertion(min) [expr {0.95 * $insertion(min)}]
-  set insertion(max) [expr {1.05 * $insertion(max)}]
+  if {$arrival < $tree(min) || $arrival > $tree(max)} {
+    error "the tile's mean clock arrival of $arrival ps lies outside its view's clock tree paths ($tree(min) to $tree(max) ps)"
+  }
+
+  set insertion(min) [expr {0.95 * $arrival}]
+  set insertion(max) [expr {1.05 * $arrival}]
 }
 
 foreach {group budget} {link 320 xbar 410} {

@@ -7,7 +7,8 @@ that was shown with a failing case, its severity, the fix taken into the
 specification, and the bench run (``+test=NAME`` of the top-level testbench) or
 flow run that covers it. Rows 25 to 31 come from a review of the change to the
 shift clocks and port phases that worked only from the requirements and the
-changed design.
+changed design, and row 34 from a review of the change in row 33 made the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +311,28 @@ changed design.
        (Coimbrite-RIP specification, section Return from a test mode).
      - ``test_exit``: shift, capture, FUNC, the resets in order, an APB
        access and traffic in the first cycle after each reset ends
+   * - 33
+     - The staggered-shift budgets of tiles 1 to 6 count from the earliest
+       tile register for input hold and output setup and from the latest for
+       input setup and output hold, while the tile's own constraints and
+       every phase 0 budget count from the mean register arrival. The top
+       then asks of a tile port up to 17 ps more hold at FF than the tile was
+       closed to, and the capturing register's own place in the tile's tree
+       is counted a second time. Flat timing read -2.1 ps of hold at FF on
+       ``xbar1_req_ready[3]`` into u_tile1 (run top-16).
+     - minor
+     - Those budgets count from the tile's clock pin plus the mean clock
+       arrival of the tile's registers at the corner, written beside the
+       tile's timing views and derated as the tree is derated. Tiles 0 and 7
+       keep the phase 0 reference of row 28.
+     - sign-off slack in shift at SS and FF, flat timing, ``make
+       shift-budgets``
+   * - 34
+     - The staggered-shift constraints take the tile's mean clock arrival
+       from a file beside the timing views and check only its format. A file
+       left from another tile database shifts every budget of tiles 1 to 6
+       without a warning.
+     - minor
+     - The constraints stop when the mean lies outside the view's own min
+       and max clock tree paths at that corner.
+     - the constraints as read by sign-off in shift at SS, TT and FF

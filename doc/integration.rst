@@ -231,9 +231,12 @@ at 909 ps.
 
 Phase 0 reaches the top's registers, so its budgets count from their mean
 arrival. Phases 1 to 3 reach registers only inside the tiles, so the budgets
-of a tile on those phases count from the tile's clock pin plus the insertion
-delay that the tile's timing view gives at the corner (the late insertion for
-input setup and output hold, the early one for input hold and output setup).
+of a tile on those phases count from the tile's clock pin plus the mean clock
+arrival of the tile's registers at the corner, the point from which the tile's
+own constraints count. The flow writes that arrival beside the tile's timing
+views (``rip_tile_slow.arrival`` and its typical and fast twins), and the
+constraints derate it as the tree is derated, by 0.95 for input hold and
+output setup and by 1.05 for input setup and output hold.
 
 Run top-16 was signed off with these constraints. The sign-off sdc check
 reads the budgets of tiles 1 to 6 as counted from the mean clock arrival and

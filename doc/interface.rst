@@ -128,8 +128,9 @@ With STAGGER set, the ports of tile *i* are on phase min(*i*, 7-*i*), and the
 PCS and crossbar registers at those ports must be clocked on the same phase.
 With STAGGER clear every port is on phase 0. The exchange ports stay on phase 0
 in both. For phases 1 to 3 the port registers lie only inside the tiles, so the
-budget counts from the tile's clock pin plus the insertion delay that the
-tile's timing view gives at that corner. ``test_scan_run`` changes only with
+budget counts from the tile's clock pin plus the mean clock arrival of the
+tile's registers at that corner, which is where the tile's own constraints
+count from. ``test_scan_run`` changes only with
 the scan data at that edge, three core cycles before it is sampled. In the test
 modes the APB registers run on the gated core clock, so the tester holds the
 APB inputs steady and does not strobe the APB outputs. No APB transfer may be

@@ -8,22 +8,24 @@ ROLES = {"SS": "slow", "TT": "typical", "FF": "fast"}
 TOLERANCE = 0.0005
 
 parser = argparse.ArgumentParser()
-parser.add_argument("views", help="folder of the tile's Liberty views")
+parser.add_argument("views", help="folder of the tile's views and clock arrival files")
 parser.add_argument("timing", help="sign-off timing folder of the staggered shift mode")
 parser.add_argument("netlist", help="Verilog netlist of rip_top")
 arguments = parser.parse_args()
 
 
 def insertion(corner):
-    with open(f"{arguments.views}/rip_tile_{ROLES[corner]}.lib") as file:
-        text = file.read()
-    found = {}
-    for kind in ("min", "max"):
-        match = re.search(kind + r'_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"', text)
-        if not match:
-            sys.exit(f"FAIL: no {kind} clock tree path in the {ROLES[corner]} view")
-        found[kind] = float(match.group(1)) / 1000.0
-    return 0.95 * found["min"], 1.05 * found["max"]
+    path = f"{arguments.views}/rip_tile_{ROLES[corner]}.arrival"
+    try:
+        with open(path) as file:
+            text = file.read()
+    except OSError as error:
+        sys.exit(f"FAIL: {error}")
+    match = re.search(r"^mean_clock_arrival ([0-9.]+)$", text, re.MULTILINE)
+    if not match:
+        sys.exit(f"FAIL: no mean clock arrival in {path}")
+    arrival = float(match.group(1)) / 1000.0
+    return 0.95 * arrival, 1.05 * arrival
 
 
 delay_line = re.compile(
@@ -98,7 +100,7 @@ for corner in ROLES:
     failures += len(missing)
     referenced = sum(1 for (port, side) in seen if 1 <= int(port_name.match(port).group(2)) <= 6)
     print(f"{corner}: {len(ports)} ports, {referenced} delays of tiles 1 to 6 from the tile clock pin "
-          f"plus {early * 1000:.1f} ps early and {late * 1000:.1f} ps late insertion, {len(missing)} missing")
+          f"plus {early * 1000:.1f} ps early and {late * 1000:.1f} ps late mean register arrival, {len(missing)} missing")
 
 print("shift budgets " + ("PASS" if failures == 0 else f"FAIL ({failures} items)"))
 sys.exit(1 if failures else 0)
