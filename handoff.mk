@@ -1,5 +1,5 @@
 # hand-off inputs
-HANDOFF_RUN ?= top-14
+HANDOFF_RUN ?= top-17
 HANDOFF_TOP_DB ?= $(TOP_ECO)
 HANDOFF_TILE_DB ?= $(TILE_ECO)
 HANDOFF_TOP_RC ?= build/signoff_top/parasitics

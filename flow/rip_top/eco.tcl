@@ -198,6 +198,68 @@ report_state "after setup repair"
 repair_timing -hold -hold_margin 5 -skip_pin_swap
 report_state "after hold repair"
 
+# staggered-shift repairs, which the func constraints of this stage do not time
+
+# a reset pin of a tile on phases 1 to 3 that shares its driver with another tile and sees over
+# 100 ps of slew gets a driver of its own, fed beside the shared one, because core_reset_n to
+# u_tile1/rst_n runs from phase 0 to phase 1 and missed setup by 5.9 ps at SS behind one BUFx12
+# that drove the reset pins of u_tile0 to u_tile2 over 162 um (192 ps of slew, run top-16)
+set split 0
+foreach tile {1 2 3 4 5 6} {
+  set load [$block findITerm u_tile$tile/rst_n]
+  set net [$load getNet]
+  set driver NULL
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getInst] getName] ne "u_tile$tile"} {
+      incr others
+    }
+  }
+  set slew [get_property [get_pins u_tile$tile/rst_n] slew_max]
+  if {$driver eq "NULL" || $others == 0 || $slew <= 100} continue
+  set shared [$driver getInst]
+  set input [$shared findITerm A]
+  if {![string match BUF* [[$shared getMaster] getName]] || $input eq "NULL"} {
+    utl::warn FLW 901 "u_tile$tile/rst_n: its driver [$shared getName] is no buffer, so it keeps it"
+    continue
+  }
+  set name reset_driver_tile$tile
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $out
+  [$inst findITerm A] connect [$input getNet]
+  [$inst findITerm Y] connect $out
+  lassign [$shared getLocation] x y
+  $inst setLocation $x [expr {$y + round(0.27 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr split
+  utl::info FLW 902 [format "u_tile%d/rst_n: own driver %s beside %s, slew was %.0f ps" $tile $name [$shared getName] $slew]
+}
+global_connect
+utl::info FLW 903 "$split tile reset pins given a driver of their own"
+
+# each gate_enable register of the clock control gets one hold buffer at its data input, because
+# the phase_pulse to gate_enable hops missed hold by 0.6 ps at FF in staggered shift (run top-16),
+# their registers sitting behind three clock delay buffers; func holds these registers constant,
+# and their setup margin in staggered shift is over 600 ps
+set held 0
+foreach pin [get_pins -quiet {u_clkctl.gate_enable[*]$_DFF_P_/D}] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name shift_hold_$held -net_name shift_hold_${held}_net
+  incr held
+}
+if {$held == 0} {
+  utl::error FLW 904 "no gate_enable register found in the clock control"
+}
+utl::info FLW 905 "$held gate_enable inputs given a hold buffer"
+report_state "after staggered-shift repairs"
+
 # legalise changed cells
 set locked {}
 foreach inst [$block getInsts] {
