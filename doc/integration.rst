@@ -11,9 +11,10 @@ specification (Coimbrite-RIP specification).
 
 The figures in this manual are those of the final databases of the clean
 ``make signoff``, which are the tile after its closure stage (run tile-11)
-and the top after its closure stage (run top-16). The tile is signed off. The
-top is not, because its sign-off ends OPEN on two items, which are listed
-with the other risks in section `Known risks`_.
+and the top after its closure stage (run top-17). The tile is signed off. The
+top is not, because the sign-off sdc check fails the staggered-shift budgets
+of tiles 1 to 6, a fault of the command that is listed with the other risks
+in section `Known risks`_.
 
 
 Placement
@@ -88,8 +89,8 @@ own net.
    ================ ============ ============ ============ ============
    workload         block        eight tiles  top cells    run
    ================ ============ ============ ============ ============
-   func             42.32 mW     35.90 mW     6.43 mW      top-16
-   staggered shift  60.45 mW     55.00 mW     5.44 mW      top-16
+   func             42.32 mW     35.90 mW     6.43 mW      top-17
+   staggered shift  60.45 mW     55.00 mW     5.45 mW      top-17
    ================ ============ ============ ============ ============
 
 Static drop is judged from the feed points under the bumps to every cell.
@@ -100,7 +101,7 @@ tiles' M6 pins, and 0.6% for the tile, from its pins to its rails. The whole
 3% lies inside the block, so the drop in the package, the bumps and any chip
 grid above the feed points must come out of the chip's own budget.
 
-.. table:: Worst static drop of the block at workload power (runs tile-11 and top-16)
+.. table:: Worst static drop of the block at workload power (runs tile-11 and top-17)
 
    ================ ======== ======== ============================================
    workload         VDD      VSS      worst place
@@ -126,7 +127,7 @@ Clocks and shift phases
    clock           pin                          period    notes
    =============== ============================ ========= ==========================================
    ``clk``         south edge, centre           0.909 ns  every mode, mean arrival at the top's
-                                                          registers 0.601 ns at SS (run top-16)
+                                                          registers 0.601 ns at SS (run top-17)
    ``apb_clk``     west edge, APB pins          10 ns     asynchronous to ``clk``
    ``test_wrck``   west edge, test pins         10 ns     asynchronous to ``clk``, stopped in the
                                                           field
@@ -238,11 +239,11 @@ views (``rip_tile_slow.arrival`` and its typical and fast twins), and the
 constraints derate it as the tree is derated, by 0.95 for input hold and
 output setup and by 1.05 for input setup and output hold.
 
-Run top-16 was signed off with these constraints. The sign-off sdc check
-reads the budgets of tiles 1 to 6 as counted from the mean clock arrival and
-fails them. That failure stands in ``signoff/pending`` as a fault of the
-command, and ``make shift-budgets`` holds every such port to its budget at SS,
-TT and FF with the insertion taken out.
+Run top-17 was signed off with these constraints. The sign-off sdc check
+reads the budgets of tiles 1 to 6 as counted from the mean clock arrival of
+the top's registers and fails them. That failure stands in ``signoff/pending``
+as a fault of the command, and ``make shift-budgets`` holds every such port
+to its budget at SS, TT and FF with the tile's arrival taken out.
 
 
 Test access
@@ -338,8 +339,11 @@ that shows it.
        tiles' layers (M1 to M6) under the top's straps on M7 to M9. The
        tile's feedthrough buffers were swapped to SLVT, and the top's closure
        stage sizes up every driver of a tile input with over 50 ps of slew.
-     - tile-11 and top-16. Met: func setup +5.3 ps at SS and hold +4.7 ps at
-       FF at the top, slew and capacitance within their limits
+     - tile-11 and top-17. Met: func setup +5.4 ps at SS and hold +4.9 ps at
+       FF at the top, slew and capacitance within their limits. Flat timing
+       passes (+19.1 ps in staggered shift at SS on ``cnt_in`` into u_tile6),
+       but reads 15.4 ps worse than the tile's views there, because the
+       views take every input at 25 ps of slew
    * - one register stage of wire between the centre and the end tiles
      - The top event register is the only stage, and u_tile0's event crosses
        four tiles of feedthrough in one cycle.
@@ -351,20 +355,18 @@ that shows it.
        tile's closure stage gives the crossbar ready inputs 30 ps of setup and
        25 ps of hold margin, and the top's closure stage trims each tile's
        clock in steps of about 10 ps.
-     - tile-11 and top-16, no DRC violation, LVS clean. Met in func and
-       capture (the crossbar ready inputs of u_tile4 to u_tile7 went from
+     - tile-11 and top-17, no DRC violation, LVS clean. Met in every mode (the crossbar ready inputs of u_tile4 to u_tile7 went from
        -5.2 ps to +7.3 ps or more at SS)
    * - CRC trees and selector compares with SLVT capped at 32% of cells
      - Tile setup closed at +6.8 ps at SS with SLVT at 25.3% of the tile's
        cells, 20.9% at the top and 24.7% in the block.
-     - tile-11 and top-16. Met for SLVT
+     - tile-11 and top-17. Met for SLVT
    * - tile-to-top chain crossings in shift
      - Two phase-0 retiming flops per tile chain input and one per output,
        the two shift modes timed apart, and a shift simulation through every
        chain of the final netlists with STAGGER set and clear.
-     - top-16, the scan shift simulation passes with STAGGER set and clear
-       and after CAPTURE. Shift_aligned met. Staggered shift open on two
-       paths (below)
+     - top-17, the scan shift simulation passes with STAGGER set and clear
+       and after CAPTURE. Both shift modes met at SS, TT and FF
    * - shift power
      - Staggered phases spread the shift edges. The block draws 60.45 mW in
        staggered shift against 42.32 mW in func, and its drop stays within
@@ -372,13 +374,8 @@ that shows it.
      - IR drop run record (Static IR drop of both workloads), 1.556% on VDD
        at workload power against 2.4%. Met for static drop
 
-The top's open items stand in ``signoff/pending`` with their figures:
+The top's open item stands in ``signoff/pending`` with its figure:
 
-* Staggered shift setup at SS on the core reset to u_tile1 (-5.9 ps), a
-  phase 0 to phase 1 path behind one buffer that drives the reset pins of
-  u_tile0 to u_tile2.
-* Staggered shift hold at FF from ``u_clkctl.phase_pulse[2]`` to
-  ``u_clkctl.gate_enable[3]`` (-0.6 ps).
 * The sign-off sdc check reads the staggered-shift budgets of tiles 1 to 6
   against the wrong reference, a fault of the command (section `Port
   budgets`_), with ``make shift-budgets`` in its place.

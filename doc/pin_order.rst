@@ -13,7 +13,7 @@ that tile.
 The pin list (``doc/pin_list.csv``) gives every signal pin with its
 direction, layer, edge and centre, and is written from the final database by
 ``make pin-list``. The positions below are from the rip_top database of run
-top-11. The pin lists written from runs top-14 and top-16 (the final
+top-11. The pin lists written from runs top-14, top-16 and top-17 (the final
 database) hold the same positions, since the floorplan places the pins and no
 later stage moves them. Where the two differ, the list holds.
 

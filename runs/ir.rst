@@ -8,7 +8,7 @@ tile at 0.6%. This record puts the two levels together for the functional
 workload (all eight ports at line rate, bench run ``workload``) and the
 staggered shift workload (bench run ``shift_power``) on the final databases
 of the clean ``make signoff``: the tile after its closure stage (run tile-11)
-and the top after its closure stage (run top-16, commit ``697e267``).
+and the top after its closure stage (run top-17, commit ``87a68fd``).
 
 Runs read
 ---------
@@ -25,9 +25,9 @@ solver log and the DEF of the database.
    ============================== ======== ========= ==============================================================
    build/signoff_tile             rip_tile func      tile-11, whole sign-off (``signoff/rip_tile.toml``), PASS
    build/signoff_tile_shift       rip_tile shift     tile-11, whole sign-off as ``rip_tile_shift``, PASS
-   build/signoff_top              rip_top  func      top-16, whole sign-off, ir and power passed; tiles counted
+   build/signoff_top              rip_top  func      top-17, whole sign-off, ir and power passed; tiles counted
                                                      from build/signoff_tile
-   build/signoff_top_shift        rip_top  shift     top-16, whole sign-off as ``rip_top_shift``, ir and power
+   build/signoff_top_shift        rip_top  shift     top-17, whole sign-off as ``rip_top_shift``, ir and power
                                                      passed; tiles counted from build/signoff_tile_shift
    ============================== ======== ========= ==============================================================
 
@@ -70,7 +70,7 @@ Results
    block                      42.32 mW     60.45 mW
    eight tiles                35.90 mW     55.00 mW
    one tile                   4.487 mW     6.875 mW
-   top's own cells            6.43 mW      5.44 mW
+   top's own cells            6.43 mW      5.45 mW
    ========================== ============ ============
 
 .. table:: Worst static drop per rail, in percent of 0.7 V
@@ -83,12 +83,12 @@ Results
    top (from the bumps)               1.602    1.361    1.556    1.438    1.8
    top at the worst tile's pins       0.880    0.780    1.277    1.124
    block, combined                    1.602    1.361    1.556    1.438    2.4
-   block at 1.25 times the power      2.002    1.701    1.945    1.797    3.0
+   block at 1.25 times the power      2.002    1.701    1.946    1.798    3.0
    bound (top worst + tile worst)     1.798    1.559    1.758    1.665
    ================================== ======== ======== ======== ======== ========
 
 In millivolts the combined figures are 11.21 (func VDD), 9.53 (func VSS),
-10.89 (shift VDD) and 10.06 (shift VSS). Every rail meets the requirement
+10.89 (shift VDD) and 10.07 (shift VSS). Every rail meets the requirement
 with a margin of 0.99 points or more at 1.25 times the power, and the top's
 own drop stays within its 1.8% share on both rails in both workloads.
 
@@ -135,18 +135,18 @@ repeats:
 ::
 
    workload shift: test=shift_power +top_scan_length=298 (top), test=shift_power +scan_length=300 (tile), mode shift, corner TT, supply 0.700 V
-     power: block 60.45 mW, tiles 55.00 mW (8 x 6.875 mW), top cells 5.44 mW
+     power: block 60.45 mW, tiles 55.00 mW (8 x 6.875 mW), top cells 5.45 mW
      VDD:
        tile     1.41 mV  0.202 %  (limit 0.6 %)  at clkload26 (22.950, 82.350) in the tile
        top     10.89 mV  1.556 %  (limit 1.8 %)  at clock_repeater_1_17101 (269.298, 14.040), centre region
-       block   10.89 mV  1.556 %  (limit 2.4 %)  at (269.298, 14.040), centre region; x 1.25: 1.945 % (limit 3.0 %)
-       sign-off, top:  1.5557 % (at most 1.8), 10.9 mV at clock_repeater_1_17101 (269.298, 14.04)
+       block   10.89 mV  1.556 %  (limit 2.4 %)  at (269.298, 14.040), centre region; x 1.25: 1.946 % (limit 3.0 %)
+       sign-off, top:  1.5564 % (at most 1.8), 10.9 mV at clock_repeater_1_17101 (269.298, 14.04)
        sign-off, tile: 0.202 % (at most 0.6), 1.41 mV at clkload26 (22.95, 82.35)
    ...
    IR PASS
 
-The maps were drawn twice from the same folders and came out byte for byte
-the same.
+The maps of run top-16 were drawn twice from the same folders and came out
+byte for byte the same. Those of run top-17 were drawn once.
 
 Maps
 ----
@@ -176,12 +176,12 @@ from ``runs/top_clock_route.rst``, since that run folder was reused.
 
 .. table:: Block drop (VDD, VSS, in %) by database
 
-   ============ ======================== ================ ================ ================ ================
-   workload     top-9                    top-10           top-11           top-14           top-16
-   ============ ======================== ================ ================ ================ ================
-   func         41.9, 2.05 (top alone)   1.482, 1.195     1.477, 1.192     1.707, 1.198     1.602, 1.361
-   shift        48.557, 2.280            1.468, 1.431     1.469, 1.430     1.731, 1.342     1.556, 1.438
-   ============ ======================== ================ ================ ================ ================
+   ============ ======================== ================ ================ ================ ================ ================
+   workload     top-9                    top-10           top-11           top-14           top-16           top-17
+   ============ ======================== ================ ================ ================ ================ ================
+   func         41.9, 2.05 (top alone)   1.482, 1.195     1.477, 1.192     1.707, 1.198     1.602, 1.361     1.602, 1.361
+   shift        48.557, 2.280            1.468, 1.431     1.469, 1.430     1.731, 1.342     1.556, 1.438     1.556, 1.438
+   ============ ======================== ================ ================ ================ ================ ================
 
 The top-9 grid had a followpin rail on the lower edge of the tiles that met
 the straps only at its ends (``runs/top_clock_route.rst``). With rows kept
@@ -191,7 +191,8 @@ top-14 the clock tree's repeaters at the south-west corner of the centre
 region draw more (the top's own cells 6.89 mW against 6.58 mW), and VDD rose
 by 0.23 points there. Run top-16 is a new build of the top from the clean
 run, with a different clock tree after its closure stage, and its VDD figure
-fell by 0.1 to 0.18 points while VSS rose by up to 0.16 points.
+fell by 0.1 to 0.18 points while VSS rose by up to 0.16 points. Run top-17 adds 26
+cells to the same top and leaves every figure within 0.001 points.
 
 Failing cases
 -------------

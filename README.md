@@ -13,55 +13,52 @@ fifth tile.
 
 ![routed rip_top](runs/rip_top_route.png)
 
-The routed top of run top-16, 598.86 um x 95.58 um: eight tiles in one row,
+The routed top of run top-17, 598.86 um x 95.58 um: eight tiles in one row,
 the top's own cells in the centre, port, repeater and hold buffers in the
 bands above and below the tiles.
 
-**The block is not signed off.** Release 1.0 is the flow at commit `beb541d`,
-built by one clean `make signoff` (started at `fed8e61`, resumed at
-`a2c17f0` and `697e267`, `runs/clean_run.rst`). The tile signs off in both
-workloads (`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11) and its
-release run passes (`SIGNOFF PASS rip_tile: 28 passed`). The top's sign-off
-(run top-16) ended FAIL in both workloads only on its two electrical pending
-rows, which had nothing left under them and were removed after the run, and
-OPEN on slack and sdc; its release
-run fails on the same two items (`SIGNOFF FAIL rip_top: 28 passed; failed:
-slack, sdc`). Slack
-misses by 5.9 ps (setup) and 0.6 ps (hold) on two staggered-shift paths; sdc
-is a fault of the command on the staggered-shift budgets, with `make
-shift-budgets` in its place. `signoff/pending` gives every open item with
-its figure.
+**The block is not signed off.** Release 1.0 is the flow at commit
+`87a68fd`. The tile comes from one clean `make signoff` (started at
+`fed8e61`, resumed at `a2c17f0`, `runs/clean_run.rst`), and the top from the
+same run's routed database with the closure stage of `87a68fd`
+(`runs/top_shift_closure.rst`). The tile signs off in both workloads
+(`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11) and its release
+run passes. The top meets every timing, electrical, IR, DRC and LVS item in
+every mode at SS, TT and FF (run top-17), and every project check passes on
+both levels. Its sign-off ends `SIGNOFF OPEN rip_top (not signed off): 28
+passed; open: sdc`: the check reads the staggered-shift budgets of tiles 1
+to 6 against the wrong reference, a fault of the command, with `make
+shift-budgets` in its place. The top's release run fails on sdc, and also on
+a slack pending row that it read before the row was removed (`failed: slack,
+sdc`). `signoff/pending` gives the figure.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff`: the tile of run tile-11
-(flow at `a2c17f0`) and the top of run top-16 (flow at `697e267`, whose
-stages before the top's closure stage are those of `a2c17f0`), sign-off
-1.6d, and the project checks on the same databases. WNS and worst hold are
-sign-off's, and TNS sums the endpoints that miss. IR figures are in
-`runs/ir.rst`. The hand-off views were built from the same databases
-(`make handoff`, 18 files). Their timing model agrees with the block within
-0.31 ps in func at SS and TT; the FF and staggered-shift models were not yet
-compared (`runs/clean_run.rst`). CI
-(`.ci/run` from a clean clone with an empty HOME) passed on `6dd8657` (run
-ci-9, 3 passed, 0 failed).
+The tile's figures come from run tile-11 (flow at `a2c17f0`) and the top's
+from run top-17 (flow at `87a68fd`), sign-off 1.6d, and the project checks
+on the same databases. WNS and worst hold are sign-off's, and no endpoint
+misses, so TNS is 0 at both levels. IR figures are in `runs/ir.rst`. The
+hand-off views (`make handoff`, 18 files) were built from the same
+databases, and all six timing models agree with the block within 0.31 ps
+(`make handoff-check`). CI (`.ci/run` from a clean clone with an empty HOME) last passed
+on `6dd8657` (run ci-9, 3 passed, 0 failed).
 
-| target | requirement | rip_tile (tile-11) | rip_top (top-16) |
+| target | requirement | rip_tile (tile-11) | rip_top (top-17) |
 |---|---|---|---|
-| setup, func and capture | 0.909 ns at SS and FF | +6.8 ps at SS, +55.9 ps at FF | +5.3 ps at SS, +163.2 ps at FF |
-| hold, func and capture | 8 ps uncertainty | +0.8 ps at FF, +15.8 ps at SS | +4.6 ps at FF |
-| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | -5.9 ps at SS (1 endpoint, TNS -5.9 ps), core reset to u_tile1 |
-| hold, staggered shift | 8 ps uncertainty | pass | -0.6 ps at FF (1 endpoint), clock control |
-| setup and hold, aligned shift | as above | pass | +54.4 ps at SS, +6.5 ps at FF |
+| setup, func and capture | 0.909 ns at SS and FF | +6.8 ps at SS, +55.9 ps at FF | +5.4 ps at SS, +163.1 ps at FF |
+| hold, func and capture | 8 ps uncertainty | +0.8 ps at FF, +15.8 ps at SS | +4.8 ps at FF, +26.3 ps at SS |
+| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | +34.5 ps at SS, +184.4 ps at FF |
+| hold, staggered shift | 8 ps uncertainty | +0.8 ps at FF | +6.5 ps at FF |
+| setup and hold, aligned shift | as above | pass | +53.2 ps at SS, +6.5 ps at FF |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
-| skew within each clock, both levels | 100 ps | 34.5 ps (sign-off, tile alone) | clk 75.5 ps at SS, 50.1 ps at FF; shift clocks at most 42.1 ps; apb_clk 1.7 ps, test_wrck 0.3 ps (own check) |
+| skew within each clock, both levels | 100 ps | 34.5 ps (sign-off, tile alone) | clk 75.3 ps at SS, 50.0 ps at FF; shift clocks at most 41.9 ps; apb_clk 1.7 ps, test_wrck 0.3 ps (own check) |
 | IR drop, functional workload | 3% at 1.25x power; 0.6% tile, 1.8% top | 0.198% (4.49 mW) | top 1.602% VDD, 1.361% VSS; block 2.002% at 1.25x (42.32 mW) |
-| IR drop, staggered shift | as above | 0.227% (6.88 mW) | top 1.556% VDD, 1.438% VSS; block 1.945% at 1.25x (60.45 mW) |
+| IR drop, staggered shift | as above | 0.227% (6.88 mW) | top 1.556% VDD, 1.438% VSS; block 1.946% at 1.25x (60.45 mW) |
 | DRC, LVS | no class beyond a stock block's | 0, clean | 0, clean; no router violation |
 | port throughput, event latency | 140.8 Gb/s, 8 cycles | 140.8 Gb/s, 8 | 140.8 Gb/s, 8 |
 | scan shift on the final netlists | every chain, the WIR | pass, STAGGER set and clear, and capture | pass |
 | four-state reset | no control output unknown | pass | pass |
-| flat timing | every mode at SS and FF | | pass in func, capture and aligned shift (func +8.1 ps setup, +0.8 ps hold); staggered shift -27.5 ps setup, -2.1 ps hold |
+| flat timing | every mode at SS and FF | | pass: func +8.2 ps setup at SS, +0.8 ps hold at FF; staggered shift +19.1 ps setup, +0.8 ps hold |
 | SLVT share | at most 32% of cells | 25.3% | 20.9% (block 24.7%) |
 | hold buffers | under 8% of cell area | 5.63% | 3.56% (block 5.39%) |
 | tile utilization, channels | 56%; channels at most 10 um | 56.1% placed, 63.0% routed | 1.62 um between tiles, 1.13 and 1.15 um to the centre |
@@ -75,33 +72,34 @@ notes and pin order (`doc/`), the RTL (frozen at `6ae7dce`), the reference
 model and the top-level testbench, the constraints of every mode of both
 levels, the flow of both levels to GDS with scan, clock gates, a designed
 top clock structure and closure stages, the tile's sign-off and release in
-both workloads, the top's func and capture timing, its electrical, IR, DRC
-and LVS, the hand-off views (`make handoff`), and the project checks of
-`tests/README.rst` except flat timing in staggered shift.
+both workloads, the top's timing in every mode, its electrical, IR, DRC and
+LVS, the hand-off views (`make handoff`), and every project check of
+`tests/README.rst`.
 
-Open, with their figures in `signoff/pending`:
+Open:
 
-* Top slack in staggered shift (run top-16): setup -5.9 ps at SS on the core
-  reset to u_tile1, where one BUFx12 drives the reset pins of three tiles over
-  162 um, and hold -0.6 ps at FF from `u_clkctl.phase_pulse[2]` to
-  `gate_enable[3]`. The top's closure stage repairs against func alone,
-  which times neither path. The fix (a driver of its own for u_tile1's reset
-  and one hold buffer per gate enable input) is described in
-  `runs/clean_run.rst` and has not been run to a result.
-* Flat timing in staggered shift: the same reset path reads -27.5 ps, since
-  the tile's view takes every input at 25 ps of slew and u_tile1's reset pin
-  sees 192 ps, and the crossbar ready inputs of u_tile1 and u_tile2 miss hold
-  at FF by 2.1 and 0.3 ps, where sign-off reads +2.1 ps through the view.
-* The sdc check reads the staggered-shift budgets of tiles 1 to 6, which
-  count from the tile clock pin plus the view's insertion, as counted from
-  the mean arrival (a fault of the command, signoff 1.6d). `make
-  shift-budgets` stands in and passes.
-* `make handoff-check` on the final views: func at SS and TT pass (0.31 ps at
-  most), func at FF and the three staggered-shift models were not compared.
+* The sdc check of the top reads the staggered-shift budgets of tiles 1 to 6,
+  which count from the tile clock pin plus the mean clock arrival of the
+  tile's registers, as counted from the mean arrival of the top's registers
+  (`[0.1878, 0.5275] ns` at SS against `[0, 0.32]`, signoff 1.6d). It is a
+  `tool:` row in `signoff/pending`, and `make shift-budgets` stands in and
+  passes. With it the top's sign-off is OPEN and its release run fails.
+* The top's first sign-off and release runs of top-17 read the pending file
+  at `87a68fd`, before its slack rows were removed, and printed FAIL on them
+  (`nothing fails under the pending row`). The sign-off runs made again at
+  `d5c7038` end OPEN on sdc alone (`runs/top_shift_closure.rst`). The release
+  run made again at `d5c7038` had not finished when these figures landed.
+* The tile's views take every input at 25 ps of slew. Where a top driver
+  gives more (137 ps on the count broadcast into u_tile4 from a NAND2x2, the
+  largest NAND2), the views read 15.4 ps better than flat timing on the same
+  path, which still passes (+19.1 ps in staggered shift at SS).
 * The tile's closure stage, like the top's before `697e267`, sets no dont-use
   list, so its hold repair used 175 `HB4xp67` cells, which the flow's list
   bars. The tile signs off with them (DRC 0, LVS clean), and the list is to
   be set there with the next tile run.
+* The whole flow was not rebuilt from one clean checkout after `a2c17f0`. The
+  top's closure stage and the tile's arrival files are the only stages built
+  since.
 
 ## Using it
 
