@@ -34,3 +34,4 @@ tile-11,rip_tile,closure stage and sign-off,22728,3269,63.0,6.8,0,0.8,,0,250,cle
 top-15,rip_top,closure stage (stopped before sign-off),,,,-30.4,-413.4,,,0,30,clean_run.rst,"clean make signoff, top from the tile-11 views: routed base -5.16 ps; the closure stage had no dont-use list, hold repair put a 127 ps HB4xp67 on the scan enable trunk, so u_tile0/test_se fell to -30.4 ps (final report at SS); sign-off stopped at its start"
 top-16,rip_top,closure stage and sign-off,26992,3235,81.7,-5.9,-5.9,-0.6,,0,122,clean_run.rst,"closure stage of 697e267 on the same routed top: dont-use list set, tile clocks trimmed by 1 or 2 delay buffers to RVT (u_tile1 to u_tile7), 2 hold buffers, 3655 nets rerouted, no router violation; func +5.3 ps setup at SS and +4.7 ps hold at FF; misses only in staggered shift (setup and hold figures of the table); sign-off OPEN on slack and sdc once the electrical rows went; project checks pass but for flat timing in staggered shift"
 ci-9,both,detailed placement,,,56.1,,,,,,26,ci-9.rst,.ci/run from a clean clone of 6dd8657 with an empty HOME: 3 passed and 0 failed
+top-17,rip_top,closure stage and sign-off,26998,3235,81.7,5.4,0,4.8,,0,133,top_shift_closure.rst,"closure stage of 87a68fd on the routed top of the clean run: own reset drivers for u_tile1 and u_tile6, a hold buffer at each of the four gate_enable inputs, staggered-shift budgets of tiles 1 to 6 from the mean tile register arrival; 26 cells added, 5024 nets rerouted, no router violation; every mode met at SS, TT and FF (staggered shift +34.5 ps setup at SS, +6.5 ps hold at FF); sign-off FAIL on stale slack rows read at its start, OPEN on sdc with them gone; every project check passes, flat timing included; setup and hold from sign-off"
