@@ -218,7 +218,8 @@ row::
    SIGNOFF FAIL rip_top (not signed off): 28 passed; failed: slack, sdc; not applicable: lock, antenna, rebuilt, faults
 
 The release run was made again at ``d5c7038`` into ``build/release_top_r``
-(4 jobs) and had not finished when this record landed.
+(4 jobs). It had passed slack (``PASS  slack        72 of 72 items passed``)
+and had not reached sdc when this record landed.
 The tile's release run of the clean run (``SIGNOFF PASS rip_tile: 28
 passed``) stands, since the tile did not change.
 

@@ -88,7 +88,8 @@ Open:
   at `87a68fd`, before its slack rows were removed, and printed FAIL on them
   (`nothing fails under the pending row`). The sign-off runs made again at
   `d5c7038` end OPEN on sdc alone (`runs/top_shift_closure.rst`). The release
-  run made again at `d5c7038` had not finished when these figures landed.
+  run made again at `d5c7038` had passed slack (72 of 72 items) and had not
+  reached sdc when these figures landed.
 * The tile's views take every input at 25 ps of slew. Where a top driver
   gives more (137 ps on the count broadcast into u_tile4 from a NAND2x2, the
   largest NAND2), the views read 15.4 ps better than flat timing on the same
