@@ -339,11 +339,13 @@ that shows it.
        tiles' layers (M1 to M6) under the top's straps on M7 to M9. The
        tile's feedthrough buffers were swapped to SLVT, and the top's closure
        stage sizes up every driver of a tile input with over 50 ps of slew.
-     - tile-11 and top-17. Met: func setup +5.4 ps at SS and hold +4.9 ps at
-       FF at the top, slew and capacitance within their limits. Flat timing
-       passes (+19.1 ps in staggered shift at SS on ``cnt_in`` into u_tile6),
-       but reads 15.4 ps worse than the tile's views there, because the
-       views take every input at 25 ps of slew
+     - tile-11 and top-17, signed off again with the tile views of
+       ``bfa2c2d`` (top-17v). Met: func setup +9.7 ps at SS and hold
+       +2.8 ps at FF at the top, slew and capacitance within their limits.
+       Flat timing passes (+19.1 ps in staggered shift at SS on ``cnt_in``
+       into u_tile6). The tile's views now hold each input's slew in their
+       tables, and sign-off reads that path at +20.8 ps, 1.7 ps from flat
+       timing (15.4 ps with the single-slew views of top-17)
    * - one register stage of wire between the centre and the end tiles
      - The top event register is the only stage, and u_tile0's event crosses
        four tiles of feedthrough in one cycle.

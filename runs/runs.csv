@@ -35,3 +35,4 @@ top-15,rip_top,closure stage (stopped before sign-off),,,,-30.4,-413.4,,,0,30,cl
 top-16,rip_top,closure stage and sign-off,26992,3235,81.7,-5.9,-5.9,-0.6,,0,122,clean_run.rst,"closure stage of 697e267 on the same routed top: dont-use list set, tile clocks trimmed by 1 or 2 delay buffers to RVT (u_tile1 to u_tile7), 2 hold buffers, 3655 nets rerouted, no router violation; func +5.3 ps setup at SS and +4.7 ps hold at FF; misses only in staggered shift (setup and hold figures of the table); sign-off OPEN on slack and sdc once the electrical rows went; project checks pass but for flat timing in staggered shift"
 ci-9,both,detailed placement,,,56.1,,,,,,26,ci-9.rst,.ci/run from a clean clone of 6dd8657 with an empty HOME: 3 passed and 0 failed
 top-17,rip_top,closure stage and sign-off,26998,3235,81.7,5.4,0,4.8,,0,133,top_shift_closure.rst,"closure stage of 87a68fd on the routed top of the clean run: own reset drivers for u_tile1 and u_tile6, a hold buffer at each of the four gate_enable inputs, staggered-shift budgets of tiles 1 to 6 from the mean tile register arrival; 26 cells added, 5024 nets rerouted, no router violation; every mode met at SS, TT and FF (staggered shift +34.5 ps setup at SS, +6.5 ps hold at FF); sign-off FAIL on stale slack rows read at its start, OPEN on sdc with them gone; every project check passes, flat timing included; setup and hold from sign-off"
+top-17v,rip_top,sign-off,26998,3235,81.7,9.7,0,2.8,,0,84,tile_views_slew.rst,"the top-17 database signed off at bfa2c2d with tile views whose setup, hold and feed-through arcs are tables over input slew (seven runs of the model writer); staggered shift +20.8 ps setup at SS against +19.1 ps flat (+34.5 ps with the single-slew views), func +9.7 ps against +8.2 ps flat; worst hold +2.8 ps at FF on the crossbar ready inputs of u_tile0 (+3.2 ps flat); sign-off OPEN on sdc alone in both workloads; every project check passes; setup and hold from sign-off"

@@ -37,12 +37,12 @@ rip_top,core_area_um2,56813
 rip_top,die_area_um2,57239
 rip_top,excepted_endpoints,470
 rip_top,exceptions,52
-rip_top,hold_slack_ns,0.004824
+rip_top,hold_slack_ns,0.00278
 rip_top,max_delays_ns,0.909
 rip_top,multicycles,5
 rip_top,period_ns,0.909
 rip_top,power_mw,42.3233
-rip_top,setup_slack_ns,0.005427
+rip_top,setup_slack_ns,0.00975
 rip_top,synth_cells,20852
 rip_top,timed_endpoints,41453
 rip_top,wire_length_um,294600
@@ -54,12 +54,12 @@ rip_top_shift,core_area_um2,56813
 rip_top_shift,die_area_um2,57239
 rip_top_shift,excepted_endpoints,470
 rip_top_shift,exceptions,52
-rip_top_shift,hold_slack_ns,0.004824
+rip_top_shift,hold_slack_ns,0.00278
 rip_top_shift,max_delays_ns,0.909
 rip_top_shift,multicycles,5
 rip_top_shift,period_ns,0.909
 rip_top_shift,power_mw,60.4508
-rip_top_shift,setup_slack_ns,0.005427
+rip_top_shift,setup_slack_ns,0.00975
 rip_top_shift,synth_cells,20852
 rip_top_shift,timed_endpoints,41453
 rip_top_shift,wire_length_um,294600

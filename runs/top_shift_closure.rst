@@ -172,7 +172,9 @@ The worst flat setup in staggered shift is a count broadcast path from
 and u_tile5, at +19.1 ps, which sign-off reads at +34.5 ps through the
 views. The views take every input at 25 ps of slew, and ``u_tile4/cnt_in``
 is driven at 137 ps by a NAND2x2, the largest NAND2 of the library. The
-reset path of u_tile1 is no longer among the worst flat paths.
+reset path of u_tile1 is no longer among the worst flat paths. (The views
+were made over input slew afterwards, and this database was signed off
+again with them: ``runs/tile_views_slew.rst``, run top-17v.)
 
 Hand-off
 --------

@@ -18,36 +18,38 @@ the top's own cells in the centre, port, repeater and hold buffers in the
 bands above and below the tiles.
 
 **The block is not signed off.** Release 1.0 is the flow at commit
-`87a68fd`. The tile comes from one clean `make signoff` (started at
-`fed8e61`, resumed at `a2c17f0`, `runs/clean_run.rst`), and the top from the
-same run's routed database with the closure stage of `87a68fd`
-(`runs/top_shift_closure.rst`). The tile signs off in both workloads
-(`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11) and its release
-run passes. The top meets every timing, electrical, IR, DRC and LVS item in
-every mode at SS, TT and FF (run top-17), and every project check passes on
-both levels. Its sign-off ends `SIGNOFF OPEN rip_top (not signed off): 28
-passed; open: sdc`: the check reads the staggered-shift budgets of tiles 1
-to 6 against the wrong reference, a fault of the command, with `make
-shift-budgets` in its place. The top's release run fails on sdc, and also on
-a slack pending row that it read before the row was removed (`failed: slack,
-sdc`). `signoff/pending` gives the figure.
+`87a68fd`; the tile's timing views were remade over input slew at `bfa2c2d`.
+The tile comes from one clean `make signoff` (started at `fed8e61`, resumed
+at `a2c17f0`, `runs/clean_run.rst`), and the top from the same run's routed
+database with the closure stage of `87a68fd` (run top-17,
+`runs/top_shift_closure.rst`), signed off again at `bfa2c2d` with the new
+tile views (run top-17v, `runs/tile_views_slew.rst`). The tile signs off in
+both workloads (`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11)
+and its release run passes. The top meets every timing, electrical, IR, DRC
+and LVS item in every mode at SS, TT and FF, and every project check passes
+on both levels. Its sign-off ends `SIGNOFF OPEN rip_top (not signed off): 28
+passed; open: sdc` in both workloads: the check reads the staggered-shift
+budgets of tiles 1 to 6 against the wrong reference, a fault of the command,
+with `make shift-budgets` in its place. The top's release run at `bfa2c2d` fails on sdc alone (`SIGNOFF FAIL rip_top (not signed off): 29 passed; failed: sdc`).
+`signoff/pending` gives the figure.
 
 ## Targets and results
 
 The tile's figures come from run tile-11 (flow at `a2c17f0`) and the top's
-from run top-17 (flow at `87a68fd`), sign-off 1.6d, and the project checks
-on the same databases. WNS and worst hold are sign-off's, and no endpoint
+from run top-17v (the database of run top-17, flow at `87a68fd`, signed off
+at `bfa2c2d` with the slew-indexed tile views), sign-off 1.6d, and the
+project checks on the same databases. WNS and worst hold are sign-off's, and no endpoint
 misses, so TNS is 0 at both levels. IR figures are in `runs/ir.rst`. The
 hand-off views (`make handoff`, 18 files) were built from the same
-databases, and all six timing models agree with the block within 0.31 ps
+databases at `bfa2c2d`, and all six timing models agree with the block within 0.31 ps
 (`make handoff-check`). CI (`.ci/run` from a clean clone with an empty HOME) last passed
 on `6dd8657` (run ci-9, 3 passed, 0 failed).
 
-| target | requirement | rip_tile (tile-11) | rip_top (top-17) |
+| target | requirement | rip_tile (tile-11) | rip_top (top-17v) |
 |---|---|---|---|
-| setup, func and capture | 0.909 ns at SS and FF | +6.8 ps at SS, +55.9 ps at FF | +5.4 ps at SS, +163.1 ps at FF |
-| hold, func and capture | 8 ps uncertainty | +0.8 ps at FF, +15.8 ps at SS | +4.8 ps at FF, +26.3 ps at SS |
-| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | +34.5 ps at SS, +184.4 ps at FF |
+| setup, func and capture | 0.909 ns at SS and FF | +6.8 ps at SS, +55.9 ps at FF | +9.7 ps at SS, +165.3 ps at FF |
+| hold, func and capture | 8 ps uncertainty | +0.8 ps at FF, +15.8 ps at SS | +2.8 ps at FF, +22.3 ps at SS |
+| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | +20.8 ps at SS, +184.4 ps at FF |
 | hold, staggered shift | 8 ps uncertainty | +0.8 ps at FF | +6.5 ps at FF |
 | setup and hold, aligned shift | as above | pass | +53.2 ps at SS, +6.5 ps at FF |
 | slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
@@ -74,26 +76,26 @@ levels, the flow of both levels to GDS with scan, clock gates, a designed
 top clock structure and closure stages, the tile's sign-off and release in
 both workloads, the top's timing in every mode, its electrical, IR, DRC and
 LVS, the hand-off views (`make handoff`), and every project check of
-`tests/README.rst`.
+`tests/README.rst`. The top's sign-off through the tile's views and flat
+timing agree within 2 ps on the worst paths (staggered shift +20.8 against
++19.1 ps of setup at SS, func +9.7 against +8.2 ps, hold at FF on the
+crossbar ready inputs of u_tile0 +2.8 against +3.2 ps), since the views hold
+the input's slew in their tables (`runs/tile_views_slew.rst`).
 
 Open:
 
 * The sdc check of the top reads the staggered-shift budgets of tiles 1 to 6,
   which count from the tile clock pin plus the mean clock arrival of the
   tile's registers, as counted from the mean arrival of the top's registers
-  (`[0.1878, 0.5275] ns` at SS against `[0, 0.32]`, signoff 1.6d). It is a
-  `tool:` row in `signoff/pending`, and `make shift-budgets` stands in and
-  passes. With it the top's sign-off is OPEN and its release run fails.
-* The top's first sign-off and release runs of top-17 read the pending file
-  at `87a68fd`, before its slack rows were removed, and printed FAIL on them
-  (`nothing fails under the pending row`). The sign-off runs made again at
-  `d5c7038` end OPEN on sdc alone (`runs/top_shift_closure.rst`). The release
-  run made again at `d5c7038` had passed slack (72 of 72 items) and had not
-  reached sdc when these figures landed.
-* The tile's views take every input at 25 ps of slew. Where a top driver
-  gives more (137 ps on the count broadcast into u_tile4 from a NAND2x2, the
-  largest NAND2), the views read 15.4 ps better than flat timing on the same
-  path, which still passes (+19.1 ps in staggered shift at SS).
+  (`[0.1878, 0.5275] ns` at SS against `[0, 0.32]`, signoff 1.6d; the same
+  reading when the check was run alone again at `fa65886` and in both
+  sign-off runs of top-17v). It is a `tool:` row in `signoff/pending`, and
+  `make shift-budgets` stands in and passes. With it the top's sign-off is
+  OPEN and its release run fails.
+* The top was not placed and routed again on the slew-indexed tile views.
+  Its floorplan stage depends on them, so a clean `make` rebuilds the top on
+  them; that rebuild was not run. Run top-17v is the database of run top-17,
+  closed on the single-slew views, signed off with the new ones.
 * The tile's closure stage, like the top's before `697e267`, sets no dont-use
   list, so its hold repair used 175 `HB4xp67` cells, which the flow's list
   bars. The tile signs off with them (DRC 0, LVS clean), and the list is to
