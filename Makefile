@@ -14,7 +14,10 @@ TOP := $(BUILD)/results/asap7/rip_top/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-TILE_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_tile/config.mk
+# the tile's flow runs with nothing beside it but the top's synthesis, so it takes 14 threads:
+# its detailed route took 153 minutes on 8 (clean run of tile-11)
+TILE_CORES ?= 14
+TILE_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_tile/config.mk NUM_CORES=$(TILE_CORES)
 # top on the ECO tile views
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_top/config.mk TILE_VIEWS=$(WORK)/results/asap7/rip_tile/eco
 

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design base_6_final.odb base_6_eco.sdc
+# the flow's own list: without it the hold repair of run tile-11 took 175 HB4xp67 delay cells,
+# which the rest of the flow bars
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # routed timing
