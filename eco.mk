@@ -15,7 +15,7 @@ tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 tile-final-views: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 
 # the variant folder starts empty, so the ECO works on copies of the base results
-$(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_margins.py
+$(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_route.tcl flow/rip_tile/eco_margins.py
 	mkdir -p $(TILE_ECO)
 	cp $(TILE)/6_final.odb $(TILE_ECO)/base_6_final.odb
 	cp $(TILE)/6_final.sdc $(TILE_ECO)/base_6_final.sdc

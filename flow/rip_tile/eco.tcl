@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::eco_dir [file dirname [file normalize [info script]]]
 load_design base_6_final.odb base_6_eco.sdc
 # the flow's own list: without it the hold repair of run tile-11 took 175 HB4xp67 delay cells,
 # which the rest of the flow bars
@@ -125,28 +126,105 @@ foreach inst [$block getInsts] {
 utl::info FLW 873 "$added cells added"
 utl::info FLW 872 "[dict size $rewired] nets with new, re-laid, moved or reconnected cells"
 
-# every signal net is routed again from scratch, and the clock nets keep their wires, because
-# routing only the changed nets stopped on DRT-1231 at an untouched SE pin (run tile-10)
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+# only the changed nets are routed again; the rest keep their wires. The route runs in a session
+# of its own (flow/rip_tile/eco_route.tcl). A pin that the router then finds without access
+# point (DRT-1231 at an untouched SE pin in run tile-10) gets the wires of every net around its
+# cell destroyed, and the route runs again, three rounds at most. If that does not serve, every
+# signal net is routed again from scratch and the clock nets keep their wires, as in run tile-11
+# (93 minutes on 14 threads)
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  return $inst
+}
+# the nets of every cell whose outline lies within 1 um of the cell
+proc nets_around {inst} {
+  set block [ord::get_db_block]
+  set margin [$block micronsToDbu 1.0]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+  }
+  return [dict values $nets]
+}
+# one route session; returns "" when it wrote 6_1_fill.odb, or else the end of its log
+proc route_session {round} {
+  set log $::env(LOG_DIR)/6_eco_route_$round.log
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+  set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $::eco_dir/eco_route.tcl >& $log}]
+  if {!$failed && [file exists $::env(RESULTS_DIR)/6_1_fill.odb]} { return "" }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  return [expr {$text eq "" ? "no log" : [string range $text end-2000 end]}]
+}
+
+set destroyed [destroy_wires [dict values $rewired]]
 utl::info FLW 875 "$destroyed signal nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-if {[repair_antennas]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+write_db $::env(RESULTS_DIR)/eco_placed.odb
+
+set routed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set tail [route_session $round]
+  if {$tail eq ""} {
+    set routed 1
+    break
+  }
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $tail -> name pin]} {
+    utl::warn FLW 877 "the detailed route of round $round stopped: $tail"
+    break
+  }
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    utl::warn FLW 878 "the detailed route stopped on a pin of $name, which is not in the database"
+    break
+  }
+  global_route -start_incremental -allow_congestion
+  set count [destroy_wires [nets_around $inst]]
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 876 "round $round: $name/$pin has no access point, $count nets around it to route again"
+  write_db $::env(RESULTS_DIR)/eco_placed.odb
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {!$routed} {
+  utl::info FLW 879 "every signal net is routed again from scratch"
+  global_route -start_incremental -allow_congestion
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  utl::info FLW 875 "$count signal nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  write_db $::env(RESULTS_DIR)/eco_placed.odb
+  set tail [route_session all]
+  if {$tail ne ""} {
+    utl::error FLW 881 "the detailed route of every signal net stopped: $tail"
+  }
+}
 file copy -force $::env(RESULTS_DIR)/base_6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
