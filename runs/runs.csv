@@ -36,3 +36,5 @@ top-16,rip_top,closure stage and sign-off,26992,3235,81.7,-5.9,-5.9,-0.6,,0,122,
 ci-9,both,detailed placement,,,56.1,,,,,,26,ci-9.rst,.ci/run from a clean clone of 6dd8657 with an empty HOME: 3 passed and 0 failed
 top-17,rip_top,closure stage and sign-off,26998,3235,81.7,5.4,0,4.8,,0,133,top_shift_closure.rst,"closure stage of 87a68fd on the routed top of the clean run: own reset drivers for u_tile1 and u_tile6, a hold buffer at each of the four gate_enable inputs, staggered-shift budgets of tiles 1 to 6 from the mean tile register arrival; 26 cells added, 5024 nets rerouted, no router violation; every mode met at SS, TT and FF (staggered shift +34.5 ps setup at SS, +6.5 ps hold at FF); sign-off FAIL on stale slack rows read at its start, OPEN on sdc with them gone; every project check passes, flat timing included; setup and hold from sign-off"
 top-17v,rip_top,sign-off,26998,3235,81.7,9.7,0,2.8,,0,84,tile_views_slew.rst,"the top-17 database signed off at bfa2c2d with tile views whose setup, hold and feed-through arcs are tables over input slew (seven runs of the model writer); staggered shift +20.8 ps setup at SS against +19.1 ps flat (+34.5 ps with the single-slew views), func +9.7 ps against +8.2 ps flat; worst hold +2.8 ps at FF on the crossbar ready inputs of u_tile0 (+3.2 ps flat); sign-off OPEN on sdc alone in both workloads; every project check passes; setup and hold from sign-off"
+tile-12,rip_tile,closure stage and sign-off,22892,3276,,+7.0,0,+0.6,0,0,90,clean_signoff.rst,"clean make signoff on a new machine: base flow at 4d6e955 on 14 threads (detailed route 30 min, same violation counts as tile-11), closure stage at db448ac with the dont-use list (339 BUFx2 hold buffers) and the route of changed nets only (DRT-1231 in round 1, clean in round 2). SIGNOFF PASS in both workloads"
+top-18,rip_top,closure stage and sign-off,27026,,,-15.3,-59.4,-3.6,0,0,86,clean_signoff.rst,"same clean make signoff, top built on the slew-indexed views of tile-12. SIGNOFF FAIL in both workloads on slack (crossbar ready window of tile-12, test_shift_phase -63.3 ps at SS); sdc open as before; flat timing FAIL"

@@ -13,25 +13,34 @@ fifth tile.
 
 ![routed rip_top](runs/rip_top_route.png)
 
-The routed top of run top-17, 598.86 um x 95.58 um: eight tiles in one row,
+The routed top of run top-18, 598.86 um x 95.58 um: eight tiles in one row,
 the top's own cells in the centre, port, repeater and hold buffers in the
 bands above and below the tiles.
 
-**The block is not signed off.** Release 1.0 is the flow at commit
-`87a68fd`; the tile's timing views were remade over input slew at `bfa2c2d`.
-The tile comes from one clean `make signoff` (started at `fed8e61`, resumed
-at `a2c17f0`, `runs/clean_run.rst`), and the top from the same run's routed
-database with the closure stage of `87a68fd` (run top-17,
-`runs/top_shift_closure.rst`), signed off again at `bfa2c2d` with the new
-tile views (run top-17v, `runs/tile_views_slew.rst`). The tile signs off in
-both workloads (`SIGNOFF PASS rip_tile` and `rip_tile_shift`, run tile-11)
-and its release run passes. The top meets every timing, electrical, IR, DRC
-and LVS item in every mode at SS, TT and FF, and every project check passes
-on both levels. Its sign-off ends `SIGNOFF OPEN rip_top (not signed off): 28
-passed; open: sdc` in both workloads: the check reads the staggered-shift
-budgets of tiles 1 to 6 against the wrong reference, a fault of the command,
-with `make shift-budgets` in its place. The top's release run at `bfa2c2d` fails on sdc alone (`SIGNOFF FAIL rip_top (not signed off): 29 passed; failed: sdc`).
-`signoff/pending` gives the figure.
+**The block is not signed off.** The latest whole run is one clean
+`make signoff` on a new machine (runs tile-12 and top-18, flow at `db448ac`,
+the tile's base flow built at `4d6e955`, which differs only in the tile's
+closure stage; `runs/clean_signoff.rst`). It took 2 h 58 min and ends:
+
+    rip_tile (build/signoff_tile): SIGNOFF PASS
+    rip_tile_shift (build/signoff_tile_shift): SIGNOFF PASS
+    rip_top (build/signoff_top): SIGNOFF FAIL
+    rip_top_shift (build/signoff_top_shift): SIGNOFF FAIL
+    project checks: FAIL
+
+The top fails on slack alone beside the open sdc row: func and capture
+setup -15.3 ps at SS on the crossbar ready inputs of u_tile1, hold -3.6 ps at
+FF on those of u_tile0, and output setup of `test_shift_phase` -63.3 ps at SS
+(-104.3 ps in the shift modes). Flat timing fails on the same paths. IR, DRC,
+LVS, skew, scan, reset, physical and shift budgets pass at both levels. The
+causes are in `runs/clean_signoff.rst` and `signoff/pending`.
+
+The older figures below come from release 1.0 (flow at `87a68fd`) and run
+top-17v, whose top met every slack item; the tile of that run (tile-11) used
+175 `HB4xp67` hold cells that the flow's dont-use list bars. The sdc check of
+the top reads the staggered-shift budgets of tiles 1 to 6 against the wrong
+reference, a fault of the command, with `make shift-budgets` in its place;
+the clean run gave the same reading again.
 
 ## Targets and results
 
@@ -84,6 +93,15 @@ the input's slew in their tables (`runs/tile_views_slew.rst`).
 
 Open:
 
+* The top of the clean run (top-18) misses slack: the tile of run tile-12,
+  whose closure stage now keeps the dont-use list and placed 339 `BUFx2`
+  hold buffers, leaves the top a window of only 1 to 6 ps on every tile's
+  crossbar ready inputs (setup at SS plus hold at FF), which no tile clock
+  trim can split; and the last buffer of `test_shift_phase` was placed about
+  230 um out of its way. Neither cause was fixed in this run.
+* The tile's closure stage, as changed at `db448ac`, routes only the changed
+  nets and passed in run tile-12 (first round stopped on DRT-1231, second
+  round clean); the targets table above is still that of tile-11 and top-17v.
 * The sdc check of the top reads the staggered-shift budgets of tiles 1 to 6,
   which count from the tile clock pin plus the mean clock arrival of the
   tile's registers, as counted from the mean arrival of the top's registers
@@ -92,17 +110,11 @@ Open:
   sign-off runs of top-17v). It is a `tool:` row in `signoff/pending`, and
   `make shift-budgets` stands in and passes. With it the top's sign-off is
   OPEN and its release run fails.
-* The top was not placed and routed again on the slew-indexed tile views.
-  Its floorplan stage depends on them, so a clean `make` rebuilds the top on
-  them; that rebuild was not run. Run top-17v is the database of run top-17,
-  closed on the single-slew views, signed off with the new ones.
-* The tile's closure stage, like the top's before `697e267`, sets no dont-use
-  list, so its hold repair used 175 `HB4xp67` cells, which the flow's list
-  bars. The tile signs off with them (DRC 0, LVS clean), and the list is to
-  be set there with the next tile run.
-* The whole flow was not rebuilt from one clean checkout after `a2c17f0`. The
-  top's closure stage and the tile's arrival files are the only stages built
-  since.
+* The top was placed and routed again on the slew-indexed tile views only
+  in run top-18, which misses slack as above.
+* The tile's closure stage now sets the flow's dont-use list (`4d6e955`);
+  the hold cells it then uses narrowed the crossbar ready window (above).
+* CI was last run by hand as ci-9 on `6dd8657`.
 
 ## Using it
 
@@ -121,10 +133,10 @@ ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and Icarus Verilog.
 | `make checks CHECK_STAGE=6_final ...` | the project checks (`tests/README.rst`) |
 | `make tile-check`, `make tile-early`, `make top-early` | floorplan targets and early sign-off |
 
-A whole `make signoff` from a clean checkout takes about nine hours on a
-15-core machine, most of it in the tile's detailed route (153 minutes on 8
-threads), the tile's closure stage (93 minutes of routing on 14) and the
-top's sign-off (87 minutes). `build/` holds every result and may be a link to a cache folder. Make judges
+A whole `make signoff` from a clean checkout took 2 h 58 min on the
+15-core machine of run top-18 (`runs/clean_signoff.rst`): the tile's flow
+runs on 14 threads and its closure stage routes only the changed nets. On
+the earlier machine it took about nine hours. `build/` holds every result and may be a link to a cache folder. Make judges
 stages by file dates, so a fresh checkout over a kept `build/` gets old dates
 first (`git ls-files -z | xargs -0 touch -d 2026-01-01`) to resume from the
 stages already built. Run records are in `runs/` (`runs/runs.csv` lists every
