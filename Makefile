@@ -165,7 +165,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/clock_rc.tcl flow/post_cts.tcl flow/ri
 
 top-grt: $(TOP)/5_1_grt.odb
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rip_top/global_route_stage.tcl constraints/rip_top_func.sdc
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/rip_top/global_route_stage.tcl flow/rip_top/detours.tcl constraints/rip_top_func.sdc
 	$(TOP_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/global_route_stage.tcl RUN_LOG_NAME_STEM=5_1_grt run
 
 top-route: $(TOP)/5_route.odb

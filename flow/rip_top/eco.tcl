@@ -34,9 +34,13 @@ set before [snapshot]
 
 # tile clock trim
 # the tree delays each tile clock in 20 ps steps and leaves it up to 20 ps early, so tiles whose
-# crossbar ready inputs miss setup at SS (-5.2 ps at u_tile7, clean run) get delay buffers moved
-# from SLVT to RVT, about 10 ps at SS and 3 ps of input hold at FF each, chosen on the extracted
-# wires and applied once the incremental route has started
+# crossbar ready inputs miss setup at SS get delay buffers moved from SLVT to LVT and then to
+# RVT, about 5 ps at SS and 1.5 ps of input hold at FF a half step, chosen on the extracted wires
+# and applied once the incremental route has started. This session has both corners loaded and
+# read setup about 5 ps better and hold about 3 ps worse than sign-off (run top-18), so the trim
+# aims at 10 ps of setup and stops above 6 ps of hold, where run top-18 stopped above 12 ps and
+# left u_tile1 and u_tile2 at -15.3 and -11.5 ps of setup with 16 ps of hold. A step that would
+# take the paths leaving the tile below 10 ps of setup, or below what they had, is not made.
 proc tile_inputs {tile} {
   set pins {}
   foreach pin [get_pins u_tile$tile/*] {
@@ -47,39 +51,65 @@ proc tile_inputs {tile} {
   return $pins
 }
 
+proc tile_outputs {tile} {
+  return [get_pins -quiet -filter "direction == output" u_tile$tile/*]
+}
+
+# the worst setup slack of the paths that leave a tile, which a later tile clock takes from
+proc worst_leaving {pins} {
+  set path [find_timing_paths -path_delay max -through $pins -group_path_count 1 -endpoint_path_count 1]
+  return [get_property $path slack]
+}
+
 proc worst_slack {kind pins} {
   set path [find_timing_paths -path_delay $kind -to $pins -group_path_count 1 -endpoint_path_count 1]
   return [get_property $path slack]
 }
 
+set trim_setup 10.0
+set trim_hold 6.0
 set trims {}
 for {set tile 0} {$tile < 8} {incr tile} {
   set pins [tile_inputs $tile]
+  set outputs [tile_outputs $tile]
+  set leaving_floor [expr {min([worst_leaving $outputs], $trim_setup)}]
   set setup [worst_slack max $pins]
   set hold [worst_slack min $pins]
   set first_setup $setup
   set first_hold $hold
   set moved {}
+  set steps 0
+  set done 0
   foreach inst [lsort [lmap cell [get_cells clock_delay_tile${tile}_*] {get_full_name $cell}]] {
-    if {$setup >= 6.0} break
-    replace_cell $inst BUFx4_ASAP7_75t_R
-    set next_setup [worst_slack max $pins]
-    set next_hold [worst_slack min $pins]
-    if {$next_hold < 12.0} {
-      replace_cell $inst BUFx4_ASAP7_75t_SL
-      break
+    set flavour SL
+    foreach next {L R} {
+      if {$setup >= $trim_setup} {
+        set done 1
+        break
+      }
+      replace_cell $inst BUFx4_ASAP7_75t_$next
+      set next_setup [worst_slack max $pins]
+      set next_hold [worst_slack min $pins]
+      if {$next_hold < $trim_hold || [worst_leaving $outputs] < $leaving_floor} {
+        replace_cell $inst BUFx4_ASAP7_75t_$flavour
+        set done 1
+        break
+      }
+      set flavour $next
+      set setup $next_setup
+      set hold $next_hold
+      incr steps
     }
-    set setup $next_setup
-    set hold $next_hold
-    lappend moved $inst
+    if {$flavour ne "SL"} { dict set moved $inst $flavour }
+    if {$done} break
   }
-  foreach inst $moved {
+  dict for {inst flavour} $moved {
     replace_cell $inst BUFx4_ASAP7_75t_SL
-    lappend trims $inst
+    dict set trims $inst $flavour
   }
-  if {[llength $moved] > 0} {
-    utl::info FLW 900 [format "u_tile%d clock: %d delay buffers to RVT, input setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
-      $tile [llength $moved] $first_setup $setup $first_hold $hold]
+  if {$steps > 0} {
+    utl::info FLW 900 [format "u_tile%d clock: %d half steps on %d delay buffers, input setup %.1f to %.1f ps at SS, hold %.1f to %.1f ps at FF" \
+      $tile $steps [dict size $moved] $first_setup $setup $first_hold $hold]
   }
 }
 
@@ -90,8 +120,8 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental -allow_congestion
-foreach inst $trims {
-  replace_cell $inst BUFx4_ASAP7_75t_R
+dict for {inst flavour} $trims {
+  replace_cell $inst BUFx4_ASAP7_75t_$flavour
 }
 estimate_parasitics -global_routing
 report_state "global route estimate"
@@ -273,6 +303,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+# buffers that the legaliser put far off their course are taken out (flow/rip_top/detours.tcl)
+source [file join [file dirname [info script]] detours.tcl]
+set mended [mend_detours 40 150]
 
 # nets to route again
 set rewired {}
@@ -302,6 +335,11 @@ dict for {name state} $before {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} { incr removed }
 }
 utl::info FLW 883 "$added cells added, $changed changed, $removed removed"
+foreach name $mended {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 913 "no net $name in the database" }
+  dict set rewired $name $net
+}
 dict for {name net} $rewired {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

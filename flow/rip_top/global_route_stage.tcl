@@ -4,13 +4,15 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
 # scan output repeaters every 50 um along the south band, because repair does not buffer the
-# 300 um nets from the centre to their west-edge ports
+# 300 um nets from the centre to their west-edge ports. test_shift_phase takes the same way:
+# buffered by repair instead, its last buffer landed in the north band (run top-18)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_y 3.0
 set step 50.0
+source [file join [file dirname [info script]] detours.tcl]
 foreach bterm [$block getBTerms] {
-  if {![string match test_top_scan_out* [$bterm getName]]} {
+  if {![string match test_top_scan_out* [$bterm getName]] && [$bterm getName] ne "test_shift_phase"} {
     continue
   }
   set box [$bterm getBBox]
@@ -20,6 +22,31 @@ foreach bterm [$block getBTerms] {
   set driver_box [[[$net getFirstOutput] getInst] getBBox]
   set driver_x [expr {double([$driver_box xMin]) / $dbu}]
   set driver_y [expr {double([$driver_box yMin]) / $dbu}]
+  # where a port buffer beside the port drives it, the long net is the one behind that buffer:
+  # the chain of single-load buffers back from the port is searched for its longest net
+  set length [expr {abs($driver_x - $port_x) + abs($driver_y - $port_y)}]
+  set chain $net
+  for {set hop 0} {$hop < 4} {incr hop} {
+    set buffer [[$chain getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set chain [[$buffer findITerm A] getNet]
+    if {$chain eq "NULL" || [llength [$chain getITerms]] != 2 || [llength [$chain getBTerms]] != 0} break
+    set load_box [$buffer getBBox]
+    set source_box [[[$chain getFirstOutput] getInst] getBBox]
+    set load_x [expr {double([$load_box xMin]) / $dbu}]
+    set load_y [expr {double([$load_box yMin]) / $dbu}]
+    set source_x [expr {double([$source_box xMin]) / $dbu}]
+    set source_y [expr {double([$source_box yMin]) / $dbu}]
+    set chain_length [expr {abs($source_x - $load_x) + abs($source_y - $load_y)}]
+    if {$chain_length > $length} {
+      set net $chain
+      set length $chain_length
+      set port_x $load_x
+      set port_y $load_y
+      set driver_x $source_x
+      set driver_y $source_y
+    }
+  }
   set legs [list [list $port_x $port_y $port_x $band_y] [list $port_x $band_y $driver_x $band_y] \
     [list $driver_x $band_y $driver_x $driver_y]]
   set total 0.0
@@ -83,12 +110,14 @@ foreach {variable flag} {CAP_MARGIN -cap_margin SLEW_MARGIN -slew_margin} {
 repair_design {*}$arguments
 global_route -start_incremental -allow_congestion
 detailed_placement
+mend_detours 40 150
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental -allow_congestion
 detailed_placement
+mend_detours 40 150
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
 
