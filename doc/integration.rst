@@ -354,9 +354,10 @@ that shows it.
    * - 136-bit buses on the tiles' short edges
      - Link pins on the tile's north edge and crossbar pins on its south
        edge, with the block's pins on M5 straight above and below them. The
-       tile's closure stage gives the crossbar ready inputs 30 ps of setup and
-       25 ps of hold margin, and the top's closure stage trims each tile's
-       clock in steps of about 10 ps.
+       tile's closure stage gives the crossbar ready inputs 45 ps of setup and
+       40 ps of hold margin (30 and 25 ps up to run tile-12, which left the
+       top a window of 1 to 6 ps), and the top's closure stage trims each
+       tile's clock in half steps of about 5 ps at SS.
      - tile-11 and top-17, no DRC violation, LVS clean. Met in every mode (the crossbar ready inputs of u_tile4 to u_tile7 went from
        -5.2 ps to +7.3 ps or more at SS)
    * - CRC trees and selector compares with SLVT capped at 32% of cells

@@ -45,7 +45,7 @@ proc detour_ends {net} {
   return [list $drivers $loads]
 }
 
-proc mend_detours {limit span} {
+proc detour_candidates {limit span} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
@@ -88,32 +88,61 @@ proc mend_detours {limit span} {
     }
     lappend found [list $inst $driver $load $extra $direct]
   }
+  return $found
+}
+
+# Candidates are found in passes. Within a pass only buffers whose nets no earlier removal of that
+# pass touched are taken out, since two buffers in a row share a net (wire8812 and its neighbour
+# at global route of the first try of this routine), and the next pass finds the rest again.
+proc mend_detours {limit span} {
   set changed {}
-  foreach item $found {
-    lassign $item inst driver load extra direct
-    set name [$inst getName]
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    # the net that keeps the other pins survives; a port keeps its own net
-    set in_only [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] == 1}]
-    if {$in_only && ![string match *dbBTerm* $driver]} {
-      $driver disconnect
-      $driver connect $out_net
-      odb::dbNet_destroy $in_net
-      set kept $out_net
-    } else {
-      $load disconnect
-      $load connect $in_net
-      odb::dbNet_destroy $out_net
-      set kept $in_net
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set found [detour_candidates $limit $span]
+    if {[llength $found] == 0} break
+    set touched {}
+    foreach item $found {
+      lassign $item inst driver load extra direct
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {[dict exists $touched [$in_net getId]] || [dict exists $touched [$out_net getId]]} continue
+      # every net on the driver's and the load's cells counts as touched
+      foreach net [list $in_net $out_net] {
+        dict set touched [$net getId] 1
+      }
+      set name [$inst getName]
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      # the net that keeps the other pins survives; a port keeps its own net
+      set in_only [expr {[llength [$in_net getITerms]] + [llength [$in_net getBTerms]] == 1}]
+      if {$in_only && ![string match *dbBTerm* $driver]} {
+        $driver disconnect
+        $driver connect $out_net
+        odb::dbNet_destroy $in_net
+        set kept $out_net
+      } else {
+        $load disconnect
+        $load connect $in_net
+        odb::dbNet_destroy $out_net
+        set kept $in_net
+      }
+      odb::dbInst_destroy $inst
+      dict set touched [$kept getId] 1
+      # the driver now drives the whole way, so a small buffer there becomes a BUFx4
+      if {![string match *dbBTerm* $driver]} {
+        set owner [$driver getInst]
+        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(SL|L|R)$} [[$owner getMaster] getName] -> size flavour] && $size < 4} {
+          replace_cell [$owner getName] BUFx4_ASAP7_75t_$flavour
+        }
+      }
+      set changed [lsearch -all -inline -not -exact $changed [$kept getName]]
+      lappend changed [$kept getName]
+      utl::info FLW 911 [format "%s taken out: %.0f um out of its way, its driver and load %.0f um apart on %s" \
+        $name $extra $direct [$kept getName]]
     }
-    odb::dbInst_destroy $inst
-    lappend changed [$kept getName]
-    utl::info FLW 911 [format "%s taken out: %.0f um out of its way, its driver and load %.0f um apart on %s" \
-      $name $extra $direct [$kept getName]]
   }
-  utl::info FLW 912 "[llength $changed] buffers out of their way taken out"
+  # a net that a later removal destroyed is no longer there
+  set block [ord::get_db_block]
+  set changed [lmap name $changed {expr {[$block findNet $name] eq "NULL" ? [continue] : $name}}]
+  utl::info FLW 912 "[llength $changed] nets changed by taking out buffers out of their way"
   return $changed
 }
