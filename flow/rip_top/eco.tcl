@@ -290,11 +290,31 @@ if {$held == 0} {
 utl::info FLW 905 "$held gate_enable inputs given a hold buffer"
 report_state "after staggered-shift repairs"
 
+# the cell that drives test_shift_phase goes to the west end of the south band, beside its port,
+# because repair places it where the net's global route runs: run top-18 left it in the north
+# band (wire8833, 80.6 ps of wire and 243 ps of slew at the port), and taking such buffers out
+# in this stage (first try of run top-20) left their nets with up to 653 ps of slew
+set port [$block findBTerm test_shift_phase]
+lassign [$port getFirstPinLocation] found port_x port_y
+set port_driver [[$port getNet] getFirstOutput]
+set moved_driver ""
+if {$port_driver ne "NULL"} {
+  set inst [$port_driver getInst]
+  lassign [$inst getLocation] x y
+  set away [expr {double(abs($x - $port_x) + abs($y - $port_y)) / $dbu}]
+  if {$away > 20.0 && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {$port_x + round(5.0 * $dbu)}] [expr {round(3.0 * $dbu)}]
+    set moved_driver [$inst getName]
+    utl::info FLW 914 [format "%s, driver of test_shift_phase, moved from %.0f um away to the port" [$inst getName] $away]
+  }
+}
+
 # legalise changed cells
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
+  if {$name eq $moved_driver} continue
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -303,9 +323,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-# buffers that the legaliser put far off their course are taken out (flow/rip_top/detours.tcl)
-source [file join [file dirname [info script]] detours.tcl]
-set mended [mend_detours 40 150]
 
 # nets to route again
 set rewired {}
@@ -335,11 +352,6 @@ dict for {name state} $before {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} { incr removed }
 }
 utl::info FLW 883 "$added cells added, $changed changed, $removed removed"
-foreach name $mended {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { utl::error FLW 913 "no net $name in the database" }
-  dict set rewired $name $net
-}
 dict for {name net} $rewired {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
