@@ -38,3 +38,5 @@ top-17,rip_top,closure stage and sign-off,26998,3235,81.7,5.4,0,4.8,,0,133,top_s
 top-17v,rip_top,sign-off,26998,3235,81.7,9.7,0,2.8,,0,84,tile_views_slew.rst,"the top-17 database signed off at bfa2c2d with tile views whose setup, hold and feed-through arcs are tables over input slew (seven runs of the model writer); staggered shift +20.8 ps setup at SS against +19.1 ps flat (+34.5 ps with the single-slew views), func +9.7 ps against +8.2 ps flat; worst hold +2.8 ps at FF on the crossbar ready inputs of u_tile0 (+3.2 ps flat); sign-off OPEN on sdc alone in both workloads; every project check passes; setup and hold from sign-off"
 tile-12,rip_tile,closure stage and sign-off,22892,3276,,+7.0,0,+0.6,0,0,90,clean_signoff.rst,"clean make signoff on a new machine: base flow at 4d6e955 on 14 threads (detailed route 30 min, same violation counts as tile-11), closure stage at db448ac with the dont-use list (339 BUFx2 hold buffers) and the route of changed nets only (DRT-1231 in round 1, clean in round 2). SIGNOFF PASS in both workloads"
 top-18,rip_top,closure stage and sign-off,27026,,,-15.3,-59.4,-3.6,0,0,86,clean_signoff.rst,"same clean make signoff, top built on the slew-indexed views of tile-12. SIGNOFF FAIL in both workloads on slack (crossbar ready window of tile-12, test_shift_phase -63.3 ps at SS); sdc open as before; flat timing FAIL"
+tile-13,rip_tile,closure stage and sign-off,22918,,,+6.9,0,+0.6,0,0,47,closure_top20.rst,"new machine, build/ empty: base flow at 65fea06 (same inputs as tile-12), closure stage at 8f561cf with 45 ps of setup and 40 ps of hold margin on the crossbar ready inputs (365 BUFx2 hold buffers, DRT-1231 in round 1, clean in round 2). SIGNOFF PASS in both workloads, signed off at 2571244"
+top-20,rip_top,closure stage and sign-off,26983,,,+2.6,0,-1.4,,0,,closure_top20.rst,"top on the views of tile-13; first try stopped at global route (ODB-0369 in the new detour routine), second stopped by hand in the closure stage (-125 ps after it took out 18 repair buffers), third at 2571244: setup met in every mode (test_shift_phase met), hold -1.1 ps func and -1.4 ps capture at FF on u_tile0 link inputs, one slew pin (0.338 ns), one router violation on the south-edge exchange ports; SIGNOFF FAIL in both workloads on routing and electrical, slack and sdc open"

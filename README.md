@@ -13,14 +13,15 @@ fifth tile.
 
 ![routed rip_top](runs/rip_top_route.png)
 
-The routed top of run top-18, 598.86 um x 95.58 um: eight tiles in one row,
+The routed top of run top-20, 598.86 um x 95.58 um: eight tiles in one row,
 the top's own cells in the centre, port, repeater and hold buffers in the
 bands above and below the tiles.
 
-**The block is not signed off.** The latest whole run is one clean
-`make signoff` on a new machine (runs tile-12 and top-18, flow at `db448ac`,
-the tile's base flow built at `4d6e955`, which differs only in the tile's
-closure stage; `runs/clean_signoff.rst`). It took 2 h 58 min and ends:
+**The block is not signed off.** The latest run is `make signoff` at
+`2571244` on a new machine whose `build/` started empty (runs tile-13 and
+top-20, `runs/closure_top20.rst`). Its earlier stages were built in the same
+session at commits whose only differences touch later stages, so it is not
+one `make signoff` from a clean checkout. It ends:
 
     rip_tile (build/signoff_tile): SIGNOFF PASS
     rip_tile_shift (build/signoff_tile_shift): SIGNOFF PASS
@@ -28,53 +29,50 @@ closure stage; `runs/clean_signoff.rst`). It took 2 h 58 min and ends:
     rip_top_shift (build/signoff_top_shift): SIGNOFF FAIL
     project checks: FAIL
 
-The top fails on slack alone beside the open sdc row: func and capture
-setup -15.3 ps at SS on the crossbar ready inputs of u_tile1, hold -3.6 ps at
-FF on those of u_tile0, and output setup of `test_shift_phase` -63.3 ps at SS
-(-104.3 ps in the shift modes). Flat timing fails on the same paths. IR, DRC,
-LVS, skew, scan, reset, physical and shift budgets pass at both levels. The
-causes are in `runs/clean_signoff.rst` and `signoff/pending`.
-
-The older figures below come from release 1.0 (flow at `87a68fd`) and run
-top-17v, whose top met every slack item; the tile of that run (tile-11) used
-175 `HB4xp67` hold cells that the flow's dont-use list bars. The sdc check of
-the top reads the staggered-shift budgets of tiles 1 to 6 against the wrong
-reference, a fault of the command, with `make shift-budgets` in its place;
-the clean run gave the same reading again.
+The top now meets setup in every mode at SS, TT and FF (func +2.6 ps at SS,
+`test_shift_phase` met), since the tile's closure stage gives the crossbar
+ready inputs 45 ps of setup and 40 ps of hold margin and the top's closure
+stage trims tile clocks in half steps. It fails on one router violation
+(M5 spacing between VSS and `xchg_delta_in[416]` at the south edge) and one
+pin over the slew limit (`wire7113/A`, 0.338 ns at SS against 0.32), with
+hold at FF open at -1.1 ps (func) and -1.4 ps (capture) on the link inputs
+of u_tile0, and the sdc `tool:` row open. Flat timing fails on the same hold
+paths (-0.9 ps func, -1.2 ps capture, -0.8 ps aligned shift at FF). IR, DRC
+deck, LVS, skew, scan, reset, physical and shift budgets pass at both
+levels.
 
 ## Targets and results
 
-The tile's figures come from run tile-11 (flow at `a2c17f0`) and the top's
-from run top-17v (the database of run top-17, flow at `87a68fd`, signed off
-at `bfa2c2d` with the slew-indexed tile views), sign-off 1.6d, and the
-project checks on the same databases. WNS and worst hold are sign-off's, and no endpoint
-misses, so TNS is 0 at both levels. IR figures are in `runs/ir.rst`. The
-hand-off views (`make handoff`, 18 files) were built from the same
-databases at `bfa2c2d`, and all six timing models agree with the block within 0.31 ps
-(`make handoff-check`). CI (`.ci/run` from a clean clone with an empty HOME) last passed
-on `6dd8657` (run ci-9, 3 passed, 0 failed).
+The tile's figures come from run tile-13 and the top's from run top-20
+(`make signoff` at `2571244`, sign-off 1.6d, and the project checks on the
+same databases); rows marked "(tile-11 / top-17v)" were not read again in
+this run and keep the figures of release 1.0 and run top-17v (flow at
+`87a68fd`). IR figures of earlier runs are in `runs/ir.rst`. The hand-off
+views (`make handoff`) were last built at `bfa2c2d` on the top-17v databases
+and were not rebuilt for tile-13. CI (`.ci/run` from a clean clone with an
+empty HOME) was last run by hand on `6dd8657` (run ci-9, 3 passed, 0 failed).
 
-| target | requirement | rip_tile (tile-11) | rip_top (top-17v) |
+| target | requirement | rip_tile (tile-13) | rip_top (top-20) |
 |---|---|---|---|
-| setup, func and capture | 0.909 ns at SS and FF | +6.8 ps at SS, +55.9 ps at FF | +9.7 ps at SS, +165.3 ps at FF |
-| hold, func and capture | 8 ps uncertainty | +0.8 ps at FF, +15.8 ps at SS | +2.8 ps at FF, +22.3 ps at SS |
-| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | +20.8 ps at SS, +184.4 ps at FF |
-| hold, staggered shift | 8 ps uncertainty | +0.8 ps at FF | +6.5 ps at FF |
-| setup and hold, aligned shift | as above | pass | +53.2 ps at SS, +6.5 ps at FF |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
-| skew within each clock, both levels | 100 ps | 34.5 ps (sign-off, tile alone) | clk 75.3 ps at SS, 50.0 ps at FF; shift clocks at most 41.9 ps; apb_clk 1.7 ps, test_wrck 0.3 ps (own check) |
-| IR drop, functional workload | 3% at 1.25x power; 0.6% tile, 1.8% top | 0.198% (4.49 mW) | top 1.602% VDD, 1.361% VSS; block 2.002% at 1.25x (42.32 mW) |
-| IR drop, staggered shift | as above | 0.227% (6.88 mW) | top 1.556% VDD, 1.438% VSS; block 1.946% at 1.25x (60.45 mW) |
-| DRC, LVS | no class beyond a stock block's | 0, clean | 0, clean; no router violation |
+| setup, func and capture | 0.909 ns at SS and FF | +6.9 ps at SS, +55.8 ps at FF | +2.6 ps at SS, +161.4 ps at FF |
+| hold, func and capture | 8 ps uncertainty | +0.6 ps at FF, +16.7 ps at SS | **-1.1 ps func, -1.4 ps capture at FF** (TNS -2.8 and -4.1 ps), +26.9 ps at SS |
+| setup, staggered shift | 3.636 ns phases, 100 ps uncertainty | +378.2 ps at SS | +26.7 ps at SS |
+| hold, staggered shift | 8 ps uncertainty | +0.6 ps at FF | +8.4 ps at FF |
+| setup and hold, aligned shift | as above | pass | +88.0 ps at SS, +8.4 ps at FF |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | **1 pin over: wire7113/A 0.338 ns at SS** |
+| skew within each clock, both levels | 100 ps | pass (sign-off, tile alone) | clk 77.6 ps at SS, 52.4 ps at FF; shift clocks at most 71.1 ps; apb_clk 1.9 ps, test_wrck 0.2 ps (own check) |
+| IR drop, functional workload | 3% at 1.25x power; 0.6% tile, 1.8% top | 0.199% (4.59 mW) | top 1.550% (43.10 mW) |
+| IR drop, staggered shift | as above | 0.256% (6.96 mW) | top 1.587% (61.12 mW) |
+| DRC, LVS | no class beyond a stock block's | 0, clean | deck 0, LVS pass; **1 router violation (M5 spacing)** |
 | port throughput, event latency | 140.8 Gb/s, 8 cycles | 140.8 Gb/s, 8 | 140.8 Gb/s, 8 |
 | scan shift on the final netlists | every chain, the WIR | pass, STAGGER set and clear, and capture | pass |
 | four-state reset | no control output unknown | pass | pass |
-| flat timing | every mode at SS and FF | | pass: func +8.2 ps setup at SS, +0.8 ps hold at FF; staggered shift +19.1 ps setup, +0.8 ps hold |
-| SLVT share | at most 32% of cells | 25.3% | 20.9% (block 24.7%) |
-| hold buffers | under 8% of cell area | 5.63% | 3.56% (block 5.39%) |
-| tile utilization, channels | 56%; channels at most 10 um | 56.1% placed, 63.0% routed | 1.62 um between tiles, 1.13 and 1.15 um to the centre |
-| scan chains | balanced, at most 320 | 13 of 299 or 300 | 6 of 297 or 298 |
-| mutants, coverage | 85% and 70%; 90% | 100%, 100%; lines 100%, branches 99.1% | 86.7%, 95%; lines 100%, branches 99.4% |
+| flat timing | every mode at SS and FF | | **fail: hold -0.9 ps func, -1.2 ps capture, -0.8 ps aligned shift at FF**; setup +1.1 ps func at SS, +24.5 ps staggered shift |
+| SLVT share | at most 32% of cells | 25.1% | 20.8% (block 24.6%) |
+| hold buffers | under 8% of cell area | 5.87% | 3.48% (block 5.61%) |
+| tile utilization, channels (tile-11 / top-17v for the tile; channels top-20) | 56%; channels at most 10 um | 56.1% placed, 63.0% routed | 1.62 um between tiles, 1.13 and 1.15 um to the centre |
+| scan chains (tile-11 / top-17v) | balanced, at most 320 | 13 of 299 or 300 | 6 of 297 or 298 |
+| mutants, coverage (tile-11 / top-17v) | 85% and 70%; 90% | 100%, 100%; lines 100%, branches 99.1% | 86.7%, 95%; lines 100%, branches 99.4% |
 
 ## What is closed and what is open
 
@@ -82,39 +80,41 @@ Closed: the specification, interface manual, review table, integration
 notes and pin order (`doc/`), the RTL (frozen at `6ae7dce`), the reference
 model and the top-level testbench, the constraints of every mode of both
 levels, the flow of both levels to GDS with scan, clock gates, a designed
-top clock structure and closure stages, the tile's sign-off and release in
-both workloads, the top's timing in every mode, its electrical, IR, DRC and
-LVS, the hand-off views (`make handoff`), and every project check of
-`tests/README.rst`. The top's sign-off through the tile's views and flat
-timing agree within 2 ps on the worst paths (staggered shift +20.8 against
-+19.1 ps of setup at SS, func +9.7 against +8.2 ps, hold at FF on the
-crossbar ready inputs of u_tile0 +2.8 against +3.2 ps), since the views hold
-the input's slew in their tables (`runs/tile_views_slew.rst`).
+top clock structure and closure stages, and the tile's sign-off in both
+workloads (tile-13). At the top, run top-20 meets setup in every mode at SS,
+TT and FF, and IR, the DRC deck and LVS pass; scan shift, four-state reset,
+physical, clock skew and shift budgets pass on its databases. The top's
+sign-off through the tile's views and flat timing agree within 1.5 ps on the
+worst paths of run top-20 (func setup +2.6 against +1.1 ps at SS, hold at FF
+-1.1 against -0.9 ps).
 
 Open:
 
-* The top of the clean run (top-18) misses slack: the tile of run tile-12,
-  whose closure stage now keeps the dont-use list and placed 339 `BUFx2`
-  hold buffers, leaves the top a window of only 1 to 6 ps on every tile's
-  crossbar ready inputs (setup at SS plus hold at FF), which no tile clock
-  trim can split; and the last buffer of `test_shift_phase` was placed about
-  230 um out of its way. Neither cause was fixed in this run.
-* The tile's closure stage, as changed at `db448ac`, routes only the changed
-  nets and passed in run tile-12 (first round stopped on DRT-1231, second
-  round clean); the targets table above is still that of tile-11 and top-17v.
+* The top of run top-20 fails sign-off on one router violation left by the
+  closure stage's reroute at the south-edge exchange ports (M5 spacing
+  between VSS and `xchg_delta_in[416]`; the router's own report also shows
+  an M6 short between `xchg_delta_in[415]` and `[417]`), and on one pin over
+  the slew limit, `wire7113/A` (0.338 ns at SS). Rows in `signoff/pending`
+  (`rip_top:routing`, `rip_top:electrical` and their shift twins) name them;
+  neither cause was mended.
+* Hold at FF on the link inputs of u_tile0: -1.1 ps in func, -1.4 ps in
+  capture (sign-off), -0.9, -1.2 and -0.8 ps in func, capture and aligned
+  shift (flat timing). u_tile0 gets no clock trim and its link inputs keep
+  the tile's 25 ps hold margin (`rip_top:slack`).
 * The sdc check of the top reads the staggered-shift budgets of tiles 1 to 6,
   which count from the tile clock pin plus the mean clock arrival of the
   tile's registers, as counted from the mean arrival of the top's registers
-  (`[0.1878, 0.5275] ns` at SS against `[0, 0.32]`, signoff 1.6d; the same
-  reading when the check was run alone again at `fa65886` and in both
-  sign-off runs of top-17v). It is a `tool:` row in `signoff/pending`, and
-  `make shift-budgets` stands in and passes. With it the top's sign-off is
-  OPEN and its release run fails.
-* The top was placed and routed again on the slew-indexed tile views only
-  in run top-18, which misses slack as above.
-* The tile's closure stage now sets the flow's dont-use list (`4d6e955`);
-  the hold cells it then uses narrowed the crossbar ready window (above).
-* CI was last run by hand as ci-9 on `6dd8657`.
+  (`[0.1877, 0.5275] ns` at SS against `[0, 0.32]`, signoff 1.6d, again in
+  run top-20). It is a `tool:` row in `signoff/pending`, and
+  `make shift-budgets` stands in and passes.
+* The global route stage's routine that takes out buffers over 40 um out of
+  their way took out 21 repair buffers in run top-20, and the closure stage
+  put 18 back; whether it gains anything was not measured.
+* The hand-off views were not rebuilt for tile-13, no release run was made,
+  and CI was last run by hand as ci-9 on `6dd8657`.
+* `make signoff` has not been run whole from a clean checkout at the current
+  commit; run top-20 was built in steps over four commits
+  (`runs/closure_top20.rst`).
 
 ## Using it
 
