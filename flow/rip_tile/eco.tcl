@@ -85,8 +85,10 @@ detailed_placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-# flat timing reads hold inside the top 4 to 6 ps worse than the tile alone
-repair_timing -hold -hold_margin 6 -skip_pin_swap
+# flat timing reads hold inside the top 4 to 6 ps worse than the tile alone; with 6 ps here,
+# sign-off read +0.6 ps at FF on the buffer's entry-to-entry hops (run tile-13), so the margin
+# is 8 ps: this stage's estimate reads those hops at least 5.4 ps better than sign-off
+repair_timing -hold -hold_margin 8 -skip_pin_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

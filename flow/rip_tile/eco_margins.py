@@ -10,9 +10,12 @@ import sys
 # 21.5 ps of hold. A clock trim at the top moves setup at SS about three times as far as hold
 # at FF, so that window has to come from the tile: its short paths from these inputs get 15 ps
 # more hold and its long ones 15 ps more setup.
+# The link inputs of u_tile0, which gets no clock trim at the top, missed hold at FF by 1.1 ps
+# in func and 1.4 ps in capture with 25 ps here (run top-20), while the top closure's estimate
+# read 5 ps of hold on them: they get 10 ps more hold inside the tile.
 MARGINS = [
     (r"xbar_req_ready", "-min", -40.0),
-    (r"link_", "-min", -25.0),
+    (r"link_", "-min", -35.0),
     (r"xbar_req_ready", "-max", 45.0),
     (r"cnt_in", "-max", 20.0),
 ]

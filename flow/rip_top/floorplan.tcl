@@ -173,13 +173,19 @@ foreach name $control x [spread $tracks [llength $control]] {
 
 # apb and test ports
 # APB stays in the north band and test in the south band, because spread along the whole west
-# edge they overflowed the 3 um margin beside u_tile0
+# edge they overflowed the 3 um margin beside u_tile0.
+# The test group reaches only 1 um above the band, because with 6 um the 68 test pins beside
+# u_tile0 all turned the corner from the band into that margin: global route overflowed there
+# (10 of 10 overflows, x = 1.1 to 4.0 um, y = 6.3 to 7.4 um) and routed test_wrck round the
+# north band (34 fF, 0.338 ns of slew at SS, run top-20). test_wrck goes lowest, since its
+# clock rule takes double tracks.
 set apb [port_bits apb_*]
 set test [port_bits test_*]
+set test [linsert [lsearch -all -inline -not -exact $test test_wrck] 0 test_wrck]
 set tile_low [um [[[lindex [lindex $tiles 0] 1] getBBox] yMin]]
 set tile_high [um [[[lindex [lindex $tiles 0] 1] getBBox] yMax]]
 place_on_two_layers $apb west M4 M6 y [expr {$tile_high - 4.0}] [expr {$die_height - 0.3}]
-place_on_two_layers $test west M4 M6 y 0.3 [expr {$tile_low + 6.0}]
+place_on_two_layers $test west M4 M6 y 0.3 [expr {$tile_low + 1.0}]
 
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]
