@@ -39,3 +39,38 @@ foreach net_name {VDD VSS} {
 }
 close $file
 utl::info FLW 842 "bumps: $::columns x $::rows, [llength $points(VDD)] VDD and [llength $points(VSS)] VSS feed points"
+
+# no exchange pin under an M7 strap or within 0.15 um of one, which the floorplan keeps its
+# pins clear of by the same rule (under_strap in floorplan.tcl): a pin there cannot be reached
+proc pins_under_straps {} {
+  set block [ord::get_db_block]
+  set reach [$block micronsToDbu 0.15]
+  set spans {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7"} {
+          lappend spans [list [expr {[$wire xMin] - $reach}] [expr {[$wire xMax] + $reach}] [$wire yMin]]
+        }
+      }
+    }
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match xchg_delta_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    foreach span $spans {
+      lassign $span low high bottom
+      if {[$box xMax] > $low && [$box xMin] < $high} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+set trapped [pins_under_straps]
+if {[llength $trapped] > 0} {
+  utl::error FLW 843 "[llength $trapped] exchange pins under an M7 strap: [join [lrange $trapped 0 9] {, }]"
+}
+utl::info FLW 844 "no exchange pin under an M7 strap"

@@ -76,8 +76,31 @@ proc place_at {name edge layer position} {
   place_pin -pin_name $name -layer $layer -location $location -pin_size $size($layer) -force_to_die_boundary
 }
 
-# pins on two alternating layers
-proc place_on_two_layers {names edge first second axis low high} {
+# whether x lies under an M7 strap of the power grid or within 0.15 um of one; the grid step
+# (pdn.tcl) lays VSS straps 0.544 um wide centred 2.7 um east of the core's west edge, every
+# 10.8 um, and VDD straps 1.44 um east of each, and checks that no exchange pin lies under one.
+# Their via stacks down to the rails leave M5 and M6 pads 0.24 um above the south edge, and an
+# exchange pin under a strap could not be reached: the base route of a trial run and the closure
+# of run top-20 each ended with an M6 short and an M5 spacing violation at the pins under the
+# VSS strap at x = 327.24 um.
+proc under_strap {x} {
+  set core_x [um [[[ord::get_db_block] getCoreArea] xMin]]
+  # half the strap, the clearance and half the widest pin
+  set reach [expr {0.272 + 0.15 + 0.02}]
+  foreach shift {0.0 1.44} {
+    set phase [expr {fmod($x - $core_x - 2.7 - $shift, 10.8)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + 10.8}]
+    }
+    if {$phase <= $reach || $phase >= 10.8 - $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# pins on two alternating layers, optionally on tracks clear of the M7 straps
+proc place_on_two_layers {names edge first second axis low high {clear_of_straps 0}} {
   set on_first {}
   set on_second {}
   foreach {a b} $names {
@@ -86,10 +109,16 @@ proc place_on_two_layers {names edge first second axis low high} {
       lappend on_second $b
     }
   }
-  foreach name $on_first position [spread [track_positions $first $axis $low $high] [llength $on_first]] {
+  foreach layer [list $first $second] {
+    set tracks($layer) [track_positions $layer $axis $low $high]
+    if {$clear_of_straps} {
+      set tracks($layer) [lmap position $tracks($layer) {expr {[under_strap $position] ? [continue] : $position}}]
+    }
+  }
+  foreach name $on_first position [spread $tracks($first) [llength $on_first]] {
     place_at $name $edge $first $position
   }
-  foreach name $on_second position [spread [track_positions $second $axis $low $high] [llength $on_second]] {
+  foreach name $on_second position [spread $tracks($second) [llength $on_second]] {
     place_at $name $edge $second $position
   }
 }
@@ -160,8 +189,8 @@ for {set k 0} {$k < 64} {incr k} {
 set middle [expr {($centre_low + $centre_high) / 2}]
 set clock_gap 1.5
 set half [expr {[llength $exchange] / 2}]
-place_on_two_layers [lrange $exchange 0 [expr {$half - 1}]] south M5 M7 x [expr {$centre_low + 0.5}] [expr {$middle - $clock_gap}]
-place_on_two_layers [lrange $exchange $half end] south M5 M7 x [expr {$middle + $clock_gap}] [expr {$centre_high - 0.5}]
+place_on_two_layers [lrange $exchange 0 [expr {$half - 1}]] south M5 M7 x [expr {$centre_low + 0.5}] [expr {$middle - $clock_gap}] 1
+place_on_two_layers [lrange $exchange $half end] south M5 M7 x [expr {$middle + $clock_gap}] [expr {$centre_high - 0.5}] 1
 
 # clock and resets
 set control [port_bits clk]
