@@ -9,12 +9,13 @@ group. What is seen at its ports is specified in the interface manual
 (Coimbrite-RIP interface), and its structure, sizes and margins in the
 specification (Coimbrite-RIP specification).
 
-The figures in this manual are those of the final databases of the clean
-``make signoff``, which are the tile after its closure stage (run tile-11)
-and the top after its closure stage (run top-17). The tile is signed off. The
-top is not, because the sign-off sdc check fails the staggered-shift budgets
-of tiles 1 to 6, a fault of the command that is listed with the other risks
-in section `Known risks`_.
+The figures in this manual are those of the final databases of the latest
+clean ``make signoff``, the tile after its closure stage (run tile-14) and
+the top after its closure stage (run top-21), where a table or row names
+those runs; rows that name runs tile-11 and top-17 keep the figures of
+release 1.0. The tile is signed off. The top is not, because the sign-off
+sdc check fails the staggered-shift budgets of tiles 1 to 6, a fault of the
+command that is listed with the other risks in section `Known risks`_.
 
 
 Placement
@@ -55,7 +56,7 @@ port buffers and spines run in bands above and below the tiles.
    south   crossbar         ``clk``, ``rst_n`` and ``cnt_rst_n`` in the middle of  M5
                             the exchange pins, x = 298.3 to 300.6 um
    west    chip wiring      87 APB pins, y = 85.6 to 95.3 um                      M4, M6
-   west    chip wiring      139 test pins, y = 0.3 to 12.4 um                     M4, M6
+   west    chip wiring      139 test pins, y = 0.3 to 7.5 um                      M4, M6
    east    next group       none
    ======= ================ ===================================================== ===========
 
@@ -89,8 +90,8 @@ own net.
    ================ ============ ============ ============ ============
    workload         block        eight tiles  top cells    run
    ================ ============ ============ ============ ============
-   func             42.32 mW     35.90 mW     6.43 mW      top-17
-   staggered shift  60.45 mW     55.00 mW     5.45 mW      top-17
+   func             43.75 mW     37.40 mW     6.35 mW      top-21
+   staggered shift  61.85 mW     56.42 mW     5.43 mW      top-21
    ================ ============ ============ ============ ============
 
 Static drop is judged from the feed points under the bumps to every cell.
@@ -115,7 +116,13 @@ grid above the feed points must come out of the chip's own budget.
 
 The IR drop run record (Static IR drop of both workloads) gives the figures
 of each level, the top's drop at every tile and the maps, and says how the
-levels are combined.
+levels are combined. In runs tile-14 and top-21 the top's worst drop is
+1.330% (VDD) and 1.105% (VSS) in func and 1.327% and 1.258% in staggered
+shift, at the places of the table but for func VSS, which lies at a clock
+leaf buffer of the top at (280.1, 17.0) um. The tile's is 0.215% and 0.210%
+in func and 0.228% and 0.277% in staggered shift. Their sum, a bound on the
+combined figure, is at most 1.555%, or 1.94% at 1.25 times the power; the
+combined figure itself was not worked out for those runs.
 
 
 Clocks and shift phases
@@ -127,7 +134,7 @@ Clocks and shift phases
    clock           pin                          period    notes
    =============== ============================ ========= ==========================================
    ``clk``         south edge, centre           0.909 ns  every mode, mean arrival at the top's
-                                                          registers 0.601 ns at SS (run top-17)
+                                                          registers 0.590 ns at SS (run top-21)
    ``apb_clk``     west edge, APB pins          10 ns     asynchronous to ``clk``
    ``test_wrck``   west edge, test pins         10 ns     asynchronous to ``clk``, stopped in the
                                                           field
@@ -239,7 +246,7 @@ views (``rip_tile_slow.arrival`` and its typical and fast twins), and the
 constraints derate it as the tree is derated, by 0.95 for input hold and
 output setup and by 1.05 for input setup and output hold.
 
-Run top-17 was signed off with these constraints. The sign-off sdc check
+Runs top-17 to top-21 were signed off with these constraints. The sign-off sdc check
 reads the budgets of tiles 1 to 6 as counted from the mean clock arrival of
 the top's registers and fails them. That failure stands in ``signoff/pending``
 as a fault of the command, and ``make shift-budgets`` holds every such port
@@ -356,10 +363,14 @@ that shows it.
        edge, with the block's pins on M5 straight above and below them. The
        tile's closure stage gives the crossbar ready inputs 45 ps of setup and
        40 ps of hold margin (30 and 25 ps up to run tile-12, which left the
-       top a window of 1 to 6 ps), and the top's closure stage trims each
-       tile's clock in half steps of about 5 ps at SS.
+       top a window of 1 to 6 ps) and the link inputs 35 ps of hold margin
+       (25 ps up to run tile-13, which left u_tile0 1.1 ps short at FF), and
+       the top's closure stage trims each tile's clock in half steps of about
+       5 ps at SS.
      - tile-11 and top-17, no DRC violation, LVS clean. Met in every mode (the crossbar ready inputs of u_tile4 to u_tile7 went from
-       -5.2 ps to +7.3 ps or more at SS)
+       -5.2 ps to +7.3 ps or more at SS). tile-14 and top-21: met in every
+       mode, +15.0 ps of setup at SS on ``xbar5_req_ready[2]`` and +1.0 ps
+       of hold at FF on ``xbar0_req_ready[2]``, no DRC violation, LVS clean
    * - CRC trees and selector compares with SLVT capped at 32% of cells
      - Tile setup closed at +6.8 ps at SS with SLVT at 25.3% of the tile's
        cells, 20.9% at the top and 24.7% in the block.

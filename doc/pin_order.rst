@@ -104,9 +104,12 @@ The exchange pins of counter *k* are kept together, the five bits of
 east. Counters 0 to 31 lie in the west half of the centre region and counters
 32 to 63 in the east half. Within a half the pins alternate between M5 and M7,
 starting on M5, and each layer's pins are spread evenly over its own tracks,
-so pins on one layer are 0.128 um to 0.192 um apart and the twelve pins of one
-counter span about 0.8 um. The clock and core resets sit in the 3 um gap
-between the halves on M5.
+leaving out every track under an M7 power strap or within 0.15 um of one,
+since a pin there cannot be reached past the strap's vias. Pins on one layer
+are 0.096 um to 0.192 um apart, with a gap of about 1 um at each strap, and
+the twelve pins of one counter span about 0.7 um, or up to 2.5 um where a
+strap falls among them. The clock and core resets sit in the 3 um gap between
+the halves on M5.
 
 .. table:: Exchange, clock and reset pins
 
@@ -120,7 +123,7 @@ between the halves on M5.
    counters 32 to 63                  M5, M7  300.944 to 331.068      384
    ================================== ======= ======================= ===========
 
-Counter 0 spans 267.804 um to 268.624 um and counter 63 spans 330.256 um to
+Counter 0 spans 267.804 um to 268.496 um and counter 63 spans 330.384 um to
 331.068 um.
 
 
@@ -130,7 +133,7 @@ West edge
 The APB and test pins are on the west edge on M4 and M6, alternating between
 the two layers. The APB group lies in the north band, from y = 85.644 um to
 y = 95.248 um, and the test group in the south band, from y = 0.300 um to
-y = 12.444 um. The pin list gives each position.
+y = 7.452 um, with ``test_wrck`` lowest. The pin list gives each position.
 
 
 Supply pins

@@ -40,3 +40,6 @@ tile-12,rip_tile,closure stage and sign-off,22892,3276,,+7.0,0,+0.6,0,0,90,clean
 top-18,rip_top,closure stage and sign-off,27026,,,-15.3,-59.4,-3.6,0,0,86,clean_signoff.rst,"same clean make signoff, top built on the slew-indexed views of tile-12. SIGNOFF FAIL in both workloads on slack (crossbar ready window of tile-12, test_shift_phase -63.3 ps at SS); sdc open as before; flat timing FAIL"
 tile-13,rip_tile,closure stage and sign-off,22918,,,+6.9,0,+0.6,0,0,47,closure_top20.rst,"new machine, build/ empty: base flow at 65fea06 (same inputs as tile-12), closure stage at 8f561cf with 45 ps of setup and 40 ps of hold margin on the crossbar ready inputs (365 BUFx2 hold buffers, DRT-1231 in round 1, clean in round 2). SIGNOFF PASS in both workloads, signed off at 2571244"
 top-20,rip_top,closure stage and sign-off,26983,,,+2.6,0,-1.4,,0,,closure_top20.rst,"top on the views of tile-13; first try stopped at global route (ODB-0369 in the new detour routine), second stopped by hand in the closure stage (-125 ps after it took out 18 repair buffers), third at 2571244: setup met in every mode (test_shift_phase met), hold -1.1 ps func and -1.4 ps capture at FF on u_tile0 link inputs, one slew pin (0.338 ns), one router violation on the south-edge exchange ports; SIGNOFF FAIL in both workloads on routing and electrical, slack and sdc open"
+top-21t,rip_top,detailed route (stopped),,,,-10.2,-43.9,,0,1,,clean_top21.rst,"trial at 52be5b2 on the views of tile-13, 4 threads: test pins 1 um above the south band took global route overflow from 10 to 0 and the slack after repair from -25.7 to -10.2 ps (estimate); its detailed route kept an M6 short and an M5 spacing violation at the exchange pins under the VSS strap at x = 327.24 um, which led to e678b5d; stopped by hand"
+tile-14,rip_tile,closure stage and sign-off,23319,3307,63.7,+6.9,0,+3.6,0,0,88,clean_top21.rst,"clean make signoff from an empty build/ at 3f09311 (tile inputs the same at e678b5d): link inputs with 35 ps of hold margin and the stage's hold repair at 8 ps (766 BUFx2 hold buffers, RSZ-0064 at -9.3 ps against the margins); SIGNOFF PASS in both workloads"
+top-21,rip_top,closure stage and sign-off,26994,3209,81.7,+3.8,0,+1.0,0,0,56,clean_top21.rst,"same clean make signoff, every top stage at e678b5d: no global route overflow, closure stage routed clean in 12 minutes; setup +15.0 ps func and +3.8 ps shift at SS, hold +1.0 ps at FF (capture); SIGNOFF OPEN in both workloads on the sdc tool row only; project checks PASS"
