@@ -114,9 +114,15 @@ Tile (run tile-14)
 
 The hold repair stopped at -9.3 ps against constraints that carry the input
 margins (35 and 40 ps of hold on the link and crossbar ready inputs) and
-8 ps of repair margin; the endpoint was not traced in this session. The
-tile's own sign-off, which times the ports without those margins, reads
-+3.6 ps of hold at FF. The changed nets routed clean in one round. The tile
+8 ps of repair margin. Traced afterwards with ``scripts/probes/tile_margin_hold.tcl`` (OpenSTA on
+the final netlist, those constraints and sign-off's FF parasitics), the
+endpoint is
+``u_buffer.xbar_vc[1]$_DFF_P_/D`` from ``xbar_req_ready[2]`` (input buffer,
+two NAND2, one hold buffer) at -9.9 ps, so that input keeps 30.1 ps of its
+40 ps hold margin; the next endpoint reads +3.1 ps. This is the path on
+which the top's hold at FF is thinnest (``xbar0_req_ready[2]`` into u_tile0,
++1.0 ps in capture). The tile's own sign-off, which times the ports without
+those margins, reads +3.6 ps of hold at FF. The changed nets routed clean in one round. The tile
 stages took 88 minutes (flow 48, closure stage 37, views and arrival files 2).
 
 Top (run top-21)

@@ -99,7 +99,9 @@ Open:
   stages (above); a run begun at `e678b5d` reads the same inputs, but none
   was made.
 * The tile closure stage's hold repair stops with RSZ-0064 at -9.3 ps
-  against its margined constraints; the endpoint was not traced.
+  against its margined constraints, on `xbar_req_ready[2]` into
+  `u_buffer.xbar_vc[1]`, which keeps 30.1 ps of its 40 ps hold margin; that
+  path gives the top its thinnest hold (+1.0 ps at FF into u_tile0).
 * The top closure stage's wider reroute rounds did not run in top-21 (its
   first detailed route was clean).
 * The global route stage's routine that takes out buffers over 40 um out of
