@@ -13,6 +13,14 @@ synthesis at 00:37 included) ran at ``e678b5d``. So the run is one
 invocation from an empty ``build/``, but not at one commit from its start;
 a run begun at ``e678b5d`` reads the same inputs at every stage.
 
+To show that, ``make tile-final`` was run again from 02:20 to 03:41 in a
+fresh clone at ``e678b5d`` with an empty ``build/`` (run tile-14r, same
+thread counts). Its results equal those of the clean run: the synthesis
+netlist but for the source paths in its attributes, the global-route and
+final DEF of the base flow and of the closure stage, both final netlists,
+the parasitics but for their date, the GDS but for its time stamps, the
+abstract, the three timing views and the three arrival files.
+
 Verdicts
 --------
 

@@ -43,3 +43,4 @@ top-20,rip_top,closure stage and sign-off,26983,,,+2.6,0,-1.4,,0,,closure_top20.
 top-21t,rip_top,detailed route (stopped),,,,-10.2,-43.9,,0,1,,clean_top21.rst,"trial at 52be5b2 on the views of tile-13, 4 threads: test pins 1 um above the south band took global route overflow from 10 to 0 and the slack after repair from -25.7 to -10.2 ps (estimate); its detailed route kept an M6 short and an M5 spacing violation at the exchange pins under the VSS strap at x = 327.24 um, which led to e678b5d; stopped by hand"
 tile-14,rip_tile,closure stage and sign-off,23319,3307,63.7,+6.9,0,+3.6,0,0,88,clean_top21.rst,"clean make signoff from an empty build/ at 3f09311 (tile inputs the same at e678b5d): link inputs with 35 ps of hold margin and the stage's hold repair at 8 ps (766 BUFx2 hold buffers, RSZ-0064 at -9.3 ps against the margins); SIGNOFF PASS in both workloads"
 top-21,rip_top,closure stage and sign-off,26994,3209,81.7,+3.8,0,+1.0,0,0,56,clean_top21.rst,"same clean make signoff, every top stage at e678b5d: no global route overflow, closure stage routed clean in 12 minutes; setup +15.0 ps func and +3.8 ps shift at SS, hold +1.0 ps at FF (capture); SIGNOFF OPEN in both workloads on the sdc tool row only; project checks PASS"
+tile-14r,rip_tile,closure stage and views,23319,3307,63.7,,,,0,0,81,clean_top21.rst,"make tile-final again from an empty build/ in a fresh clone at e678b5d: DEF, netlists, parasitics (but the date), GDS (but time stamps), abstract, timing views and arrival files equal those of tile-14; not signed off on its own"

@@ -23,7 +23,9 @@ one item, a `tool:` row of `signoff/pending` (below). The latest run is one
 started empty (runs tile-14 and top-21, `runs/clean_top21.rst`). It started
 at `3f09311` and was moved on to `e678b5d` before any stage of the top
 began; the two commits differ only in two files of the top's floorplan and
-grid step, so every stage read the inputs of `e678b5d`. It ends:
+grid step, so every stage read the inputs of `e678b5d`, and `make
+tile-final` run again from an empty `build/` at `e678b5d` gave the same
+tile netlists, layout, views and arrival files (run tile-14r). It ends:
 
     rip_tile (build/signoff_tile): SIGNOFF PASS
     rip_tile_shift (build/signoff_tile_shift): SIGNOFF PASS
@@ -95,9 +97,6 @@ Open:
 * The margins are thin: hold at FF +1.0 ps (capture) on `xbar0_req_ready[2]`
   into u_tile0, setup at SS +3.8 ps in both shift modes on the
   `test_shift_phase` output, and +3.6 ps of hold at FF inside the tile.
-* The clean run was moved from `3f09311` to `e678b5d` during its tile
-  stages (above); a run begun at `e678b5d` reads the same inputs, but none
-  was made.
 * The tile closure stage's hold repair stops with RSZ-0064 at -9.3 ps
   against its margined constraints, on `xbar_req_ready[2]` into
   `u_buffer.xbar_vc[1]`, which keeps 30.1 ps of its 40 ps hold margin; that
