@@ -50,8 +50,8 @@ were not read again and keep the figures of release 1.0 and run top-17v
 (flow at `87a68fd`). TNS is 0 in every mode at every corner of both levels.
 IR figures of earlier runs are in `runs/ir.rst`. The hand-off views
 (`make handoff`) were rebuilt on the databases of this run. CI (`.ci/run`
-from a clean clone with an empty HOME) was last run by hand on `6dd8657`
-(run ci-9).
+from a clean clone with an empty HOME) was last run by hand on `9b939d2`
+(run ci-10, 3 passed, 0 failed).
 
 | target | requirement | rip_tile (tile-14) | rip_top (top-21) |
 |---|---|---|---|
@@ -107,7 +107,7 @@ Open:
   their way took out 6 in run top-21; whether it gains anything was not
   measured.
 * No release run (`--release`) was made of top-21 or tile-14; release 1.0
-  stays the last. CI was last run by hand as ci-9 on `6dd8657`.
+  stays the last.
 
 ## Using it
 
