@@ -44,4 +44,4 @@ top-21t,rip_top,detailed route (stopped),,,,-10.2,-43.9,,0,1,,clean_top21.rst,"t
 tile-14,rip_tile,closure stage and sign-off,23319,3307,63.7,+6.9,0,+3.6,0,0,88,clean_top21.rst,"clean make signoff from an empty build/ at 3f09311 (tile inputs the same at e678b5d): link inputs with 35 ps of hold margin and the stage's hold repair at 8 ps (766 BUFx2 hold buffers, RSZ-0064 at -9.3 ps against the margins); SIGNOFF PASS in both workloads"
 top-21,rip_top,closure stage and sign-off,26994,3209,81.7,+3.8,0,+1.0,0,0,56,clean_top21.rst,"same clean make signoff, every top stage at e678b5d: no global route overflow, closure stage routed clean in 12 minutes; setup +15.0 ps func and +3.8 ps shift at SS, hold +1.0 ps at FF (capture); SIGNOFF OPEN in both workloads on the sdc tool row only; project checks PASS"
 tile-14r,rip_tile,closure stage and views,23319,3307,63.7,,,,0,0,81,clean_top21.rst,"make tile-final again from an empty build/ in a fresh clone at e678b5d: DEF, netlists, parasitics (but the date), GDS (but time stamps), abstract, timing views and arrival files equal those of tile-14; not signed off on its own"
-ci-10,both,test command,,,,,,,,,13,ci-10.rst,".ci/run at 9b939d2 from a fresh clone with an empty HOME: 3 passed, 0 failed"
+ci-10,both,detailed placement,,,,,,,,,13,ci-10.rst,.ci/run from a clean clone of 9b939d2 with an empty HOME: 3 passed and 0 failed
