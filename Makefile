@@ -25,6 +25,7 @@ RTL := $(wildcard rtl/*.v)
 TILE_VIEWS := $(TILE)/rip_tile.lef $(TILE)/rip_tile_slow.lib $(TILE)/rip_tile_typical.lib $(TILE)/rip_tile_fast.lib
 
 include eco.mk
+include change1.mk
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-timing tile-congestion tile-check tile-early tile-image
 .PHONY: top top-synth top-floorplan top-place top-timing top-congestion top-check top-early top-image top-bumps top-scan-report ci clean-flow
@@ -123,7 +124,7 @@ clean-flow:
 
 # clock tree, routing and sign-off
 .PHONY: tile-cts tile-grt tile-route tile-finish top-cts top-grt top-route top-finish tile-final-image
-.PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift
+.PHONY: signoff-1.0 signoff-tile signoff-tile-shift signoff-top signoff-top-shift
 
 tile-cts: $(TILE)/4_cts.odb
 
@@ -205,11 +206,11 @@ FINAL_CHECKS := CHECK_STAGE=6_final \
 	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile/parasitics/FF.spef
 
-# full sign-off
+# release 1.0 sign-off
 # a failing run does not stop the others, and the verdicts are collected at the end
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 6
-signoff: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
+signoff-1.0: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 	$(MAKE) --no-print-directory signoff-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory signoff-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory top-final; \
@@ -241,6 +242,8 @@ CHECK_TILE_SPEF_FAST ?=
 CHECK_TILE_NETLIST := $(CHECKS)/netlist/rip_tile_$(CHECK_STAGE).v
 CHECK_TOP_NETLIST := $(CHECKS)/netlist/rip_top_$(CHECK_STAGE).v
 CHECK_SPEF := '$(CHECK_TOP_SPEF_SLOW)' '$(CHECK_TOP_SPEF_FAST)' '$(CHECK_TILE_SPEF_SLOW)' '$(CHECK_TILE_SPEF_FAST)'
+CHECK_TILE_VIEWS ?= $(TILE_ECO)
+CHECK_DESIGN ?= design.json
 
 checks:
 	@status=0; \
@@ -266,11 +269,11 @@ scan-check-negative: check-netlists
 	  $(CHECK_TOP_CHAINS) $(CHECKS)/scan_negative
 
 xcheck:
-	tests/xcheck/xcheck.sh $(CHECKS)/xcheck
+	XCHECK_DESIGN=$(CHECK_DESIGN) tests/xcheck/xcheck.sh $(CHECKS)/xcheck
 
 # power-up without rst_n
 xcheck-negative:
-	! tests/xcheck/xcheck.sh $(CHECKS)/xcheck_negative +omit_rst_n
+	! XCHECK_DESIGN=$(CHECK_DESIGN) tests/xcheck/xcheck.sh $(CHECKS)/xcheck_negative +omit_rst_n
 
 flat-timing: check-netlists
 	THREADS=$(CHECK_THREADS) tests/flat_timing/flat_timing.sh $(CHECKS)/flat $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_SPEF)
@@ -309,7 +312,7 @@ clock-skew-negative: check-netlists
 CHECK_SHIFT_TIMING ?= build/signoff_top/timing/shift
 
 shift-budgets: check-netlists
-	$(PYTHON_EXE) tests/budgets/shift_budgets.py $(TILE_ECO) $(CHECK_SHIFT_TIMING) $(CHECK_TOP_NETLIST)
+	$(PYTHON_EXE) tests/budgets/shift_budgets.py $(CHECK_TILE_VIEWS) $(CHECK_SHIFT_TIMING) $(CHECK_TOP_NETLIST)
 
 # u_tile1 crossbar input without budget
 shift-budgets-negative: check-netlists
@@ -319,7 +322,7 @@ shift-budgets-negative: check-netlists
 	  cp $(CHECK_SHIFT_TIMING)/$$corner/effective.sdc $(CHECKS)/budgets_negative/$$corner/; \
 	done
 	sed -i -E 's/^set_input_delay [0-9.]+ (.* -max .*xbar1_req_ready\[1\]\}\])$$/set_input_delay 0.0 \1/' $(CHECKS)/budgets_negative/SS/effective.sdc
-	! $(PYTHON_EXE) tests/budgets/shift_budgets.py $(TILE_ECO) $(CHECKS)/budgets_negative $(CHECK_TOP_NETLIST) \
+	! $(PYTHON_EXE) tests/budgets/shift_budgets.py $(CHECK_TILE_VIEWS) $(CHECKS)/budgets_negative $(CHECK_TOP_NETLIST) \
 	  > $(CHECKS)/budgets_negative/report.txt
 	grep 'SS input -max xbar1_req_ready\[1\]' $(CHECKS)/budgets_negative/report.txt
 

@@ -8,7 +8,9 @@ specification, and the bench run (``+test=NAME`` of the top-level testbench) or
 flow run that covers it. Rows 25 to 31 come from a review of the change to the
 shift clocks and port phases that worked only from the requirements and the
 changed design, and row 34 from a review of the change in row 33 made the
-same way.
+same way. Rows 35 to 44 come from the review of change 1 (release 1.1), which
+worked from the requirements, the changed plan and the changed interface
+manual and specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +338,92 @@ same way.
      - The constraints stop when the mean lies outside the view's own min
        and max clock tree paths at that corner.
      - the constraints as read by sign-off in shift at SS, TT and FF
+   * - 35
+     - A write of 1 to tile 3's ``CONTROL`` while link 3 carries a head every
+       cycle. The request is on the tile's ``cfg_in`` in cycle *t* and
+       ``CONTROL`` is written at the end of *t*\ +1, but ``apb_pready`` rises
+       only after the acknowledge passes its ``apb_clk`` synchronizer, 22 to
+       33 core cycles later. A rule "heads before the write's completion use
+       the old value" fails correct RTL for those heads, and a model built on
+       it orders them wrongly.
+     - major
+     - The rule is stated at the tile's ``cfg_in`` (request in cycle *t*,
+       selector from *t*\ +3, heads presented from cycle *t*), and at the APB
+       ports as a window: heads after ``apb_pready`` new, heads before the
+       access phase old, heads between either.
+     - ``control``: ``CONTROL`` written in mid-traffic, every head checked
+       against the model's window, and the cycle boundary at the tile port
+   * - 36
+     - The ``CONTROL`` flop takes the clock leaf of its nearest flop. Near the
+       configuration registers that can be a route table leaf behind an
+       entry's clock gate, which is closed when the entry is idle, so a write
+       is lost. Shift and capture open every gate, so scan still passes.
+     - major
+     - The tile's ECO stage takes the leaf only from the ungated tree of
+       ``u_config.request``. A first trial of the stage had taken a route
+       table leaf, which is how the rule was found.
+     - tile ECO stage log (FLW-0963 names the leaf), ``control`` and the gate
+       simulation of sign-off
+   * - 37
+     - The flop stitched first or last in its chain would put a new path on
+       ``test_scan_in`` or ``test_scan_out`` and the top's retiming flops,
+       which change 1 must not touch.
+     - minor
+     - The flop is stitched between two flops of a 299-flop chain.
+     - tile ECO stage log (FLW-0966), ``make scan-check`` on the changed
+       databases
+   * - 38
+     - A read of offset 0x006 on a release 1.0 tile sets the read error bit.
+       If the change adds only the read-back input, every ``CONTROL`` read
+       ends with ``apb_pslverr``.
+     - minor
+     - The tile's ECO stage also clears the error bit for offset 0x006, and
+       the manual says what the top does with that bit.
+     - ``control`` read-back on one tile and by every tile; equivalence at
+       sign-off
+   * - 39
+     - The plan puts the gate at the selector; the specification gates the D
+       input of the tile's copy of ``ADAPTIVE``. Built from the plan, the
+       head presented in cycle *t*\ -1 takes the new value, against the
+       manual's rule.
+     - minor
+     - The specification states the gate at the D input as the design's
+       choice, with its cycle of latency.
+     - ``control``, directed case at the tile port
+   * - 40
+     - The first access after ``rst_n`` rises is allowed an error "in the
+       first few cycles", so the bench cannot tell a fault from a permitted
+       error.
+     - minor
+     - The manual gives the window from the RTL: an access phase sampled
+       after ``rst_n`` rises completes normally.
+     - ``control``: an access in the first cycle after each reset ends
+   * - 41
+     - The release latency of ``apb_rst_n`` and the outcome of a transfer
+       whose setup phase falls inside it are not stated.
+     - minor
+     - The manual states both: the transfer waits with ``apb_pready`` low and
+       then completes.
+     - ``control``: an access in the first cycle after ``apb_rst_n`` ends
+   * - 42
+     - The manual says release 1.1 differs only in ``CONTROL``, ``ID`` and
+       the decode, but one tile chain grows to 300 flops and inverts one more
+       time, and capture loads ``CONTROL``. Release 1.0 patterns then fail.
+     - minor
+     - The manual lists the scan differences, and patterns come from the
+       change's chain report.
+     - ``make scan-check`` with the change's chain report
+   * - 43
+     - The final database has filler in every free site, so new cells have
+       no place unless fillers are removed, which the moved and removed
+       targets would count.
+     - minor
+     - Each ECO stage removes the fillers and places them again after the
+       route; taps and every other cell stay locked. Fillers are not counted.
+     - the ``frozen`` check and the change's goals at sign-off
+   * - 44
+     - Change 1 is checked only in the hours-long ``make signoff``, so a
+       landing that breaks the ``eco/`` patches passes CI.
+     - minor
+     - CI applies the patches and runs the change's bench at both levels.
+     - ``make test``

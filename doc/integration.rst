@@ -178,6 +178,33 @@ order in which the resets are applied after a return from a test mode, before
 any domain is used, is given in the specification, section Resets.
 
 
+Configuration
+-------------
+
+The registers are given in the interface manual, section Configuration
+registers. Release 1.1 differs from release 1.0 at the APB only as follows.
+
+.. table:: APB differences between the releases
+
+   ============================= ======================== =========================
+   item                          release 1.0              release 1.1
+   ============================= ======================== =========================
+   ``ID`` (0x0000)               0x52495001               0x52495002
+   tile word offset 0x006 of     ends with                ``CONTROL``, RW, reset 0,
+   tile *t* (0x8018 +            ``apb_pslverr``, no      bit 0 ``MINIMAL_ONLY``
+   0x1000 *t*)                   effect
+   broadcast write to 0x4018     ends with                writes ``CONTROL`` of
+                                 ``apb_pslverr``, no      every tile
+                                 effect
+   ============================= ======================== =========================
+
+Software reads ``ID`` before it writes ``CONTROL``. A tile with
+``MINIMAL_ONLY`` set routes every packet minimally while the other tiles
+adapt, and ``rst_n`` is the only reset that clears it. The change adds no
+port or pin and leaves the events, the counters and the exchange as they are,
+so nothing else at the chip depends on the release.
+
+
 Counter exchange
 ----------------
 
@@ -289,7 +316,10 @@ All eight tiles share ``test_scan_in`` and load the same bit in the same
 period with STAGGER set or clear, so one pattern set serves every tile, and
 the eight copies of each chain output must agree. A chain output is inverted
 when its length is odd. The exact length of each chain is in the stitch
-report of its level (``scan_chains.rpt``). The longest chain takes 301 issued
+report of its level (``scan_chains.rpt``). In release 1.1 the tile's report
+is the one that the change's ECO stage writes, because one tile chain gains
+the ``CONTROL`` flop, so patterns of release 1.0 do not apply
+(Coimbrite-RIP interface, section Scan). The longest chain takes 301 issued
 periods of 3.636 ns to load, about 1.09 us.
 
 The tester changes scan data and ``test_scan_run`` only in the core cycle in

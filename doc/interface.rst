@@ -8,6 +8,13 @@ crossbar allocator. The block has two levels, ``rip_top`` and ``rip_tile``.
 Every port is sampled or launched on the rising edge of ``clk`` unless a table
 says otherwise.
 
+This manual describes release 1.1. It differs from release 1.0 in the tile
+register ``CONTROL``, the value of ``ID``, the decode of tile word offset
+0x006 and the contents of the scan chains, and each of these is marked where
+it is given. The ports and pins of both levels are the same in both releases,
+but scan patterns of release 1.0 do not apply to release 1.1 (section
+`Scan`_).
+
 Cycles are counted in ``clk`` periods. Cycle *n* ends on the rising edge that
 registers the values presented in it. "In cycle *n*" means that a signal has
 the stated value between the edges that open and close cycle *n*.
@@ -200,6 +207,7 @@ The packet takes the candidate's port, and ``nonmin`` is set, when all of the
 following hold. Otherwise it takes the minimal entry's port.
 
 * ``ADAPTIVE`` is 1 and the minimal entry is valid and adaptive-allowed.
+* ``MINIMAL_ONLY`` in the tile's ``CONTROL`` is 0 (release 1.1).
 * The candidate entry is valid and its port differs from the minimal port.
 * count(min) > ``THRESHOLD`` and count(min) > 2 x count(cand).
 
@@ -220,6 +228,51 @@ LFSR holds its reset value until ``link_up`` rises.
 A route table write and a head's read of the same entry in the same cycle are
 not ordered. The head gets either the old or the new entry, never a mix of
 their bits.
+
+Minimal-only routing
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 one tile can be held to minimal routes while the others adapt.
+While ``MINIMAL_ONLY`` is 1, the tile sends every head to its minimal entry's
+port with ``nonmin`` clear, whatever ``ADAPTIVE``, ``THRESHOLD`` and the
+counts, and ``NONMIN`` does not count. A head whose minimal entry is not valid
+goes to that entry's port field and is counted in ``ROUTE_MISSES``, as with
+``ADAPTIVE`` at 0. The route table reads, the LFSR, the events,
+the credits and the other tiles are not affected. ``ADAPTIVE`` keeps the value
+written to it and reads it back, and acts on the tile again once
+``MINIMAL_ONLY`` is 0.
+
+Changes to the routing registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A head is routed with the values of ``ADAPTIVE``, ``THRESHOLD`` and
+``MINIMAL_ONLY`` that the tile holds when the head is at the selector. For a
+head presented on the link in cycle *c* that is cycle *c*\ +3 (section
+`Pipeline`_).
+
+At the tile, a ``CONTROL`` write whose request is on the tile's ``cfg_in`` in
+cycle *t* (section `Tile ports (rip_tile)`_) writes ``CONTROL`` at the end of
+cycle *t*\ +1. The tile's registered copy of ``ADAPTIVE`` is gated by
+``MINIMAL_ONLY`` and takes the new value at the end of cycle *t*\ +2, so the
+selector first uses it in cycle *t*\ +3. Heads presented on the link in cycle
+*t* or later are routed with the new value, and heads presented in cycle
+*t*\ -1 or earlier with the old one. A head presented in the cycle in which
+the request is on ``cfg_in`` therefore takes the new value. A broadcast write
+is on the ``cfg_in`` of all eight tiles in the same cycle, because ``cfg``
+passes through the tiles on buffers alone, so the same link cycle divides old
+from new on every link. A head is counted in ``NONMIN`` at the end of its
+selector cycle, so after a write of 1 the head presented in cycle *t*\ -1 can
+still be counted, at the end of cycle *t*\ +2.
+
+At the APB ports a write to ``ADAPTIVE``, ``THRESHOLD`` or ``CONTROL`` takes
+effect within a window, because the transfer is carried into ``clk`` and its
+completion back into ``apb_clk`` through synchronizers. Heads presented on a
+link after the ``apb_clk`` edge that completes the write (``apb_pready``
+high) are routed with the new value, and heads presented before its access
+phase with the old one. A head presented in between may take either value.
+The new value takes effect in one ``clk`` cycle, the same on every link that
+the write reaches, so once a head takes it every head presented later on any
+of those links takes it as well.
 
 
 Crossbar requests and grants
@@ -363,12 +416,16 @@ states at 100 MHz.
    ================= ========= ====== ===== ============================================
    address           name      access reset meaning
    ================= ========= ====== ===== ============================================
-   0x0000            ID        RO     --    0x52495001
+   0x0000            ID        RO     --    0x52495002 in release 1.1 (0x52495001 in
+                                            release 1.0)
    0x0004            ADAPTIVE  RW     0     bit 0 enables nonminimal routing
    0x0008            THRESHOLD RW     0     bits 5:0, the count above which the minimal
                                             output counts as congested
    0x0400 + 4k       COUNT     RO     0     bits 9:0, counter of output *k* (k < 64)
    ================= ========= ====== ===== ============================================
+
+Software tells the two releases apart by ``ID`` and writes ``CONTROL`` only
+where ``ID`` reads 0x52495002.
 
 The tile of index *t* answers at ``0x8000 + 0x1000 t``. Its registers are
 16 bits wide, at a word offset W, so at byte address ``0x8000 + 0x1000 t +
@@ -385,6 +442,10 @@ The tile of index *t* answers at ``0x8000 + 0x1000 t``. Its registers are
    0x003       DISCARDS       RC     0     non-head flits on a VC with no open packet
    0x004       ROUTE_MISSES   RC     0     heads whose minimal entry was not valid
    0x005       NONMIN         RC     0     heads routed to a nonminimal output
+   0x006       CONTROL        RW     0     new in release 1.1, bit 0 ``MINIMAL_ONLY``
+                                           holds the tile to minimal routes
+                                           (`Minimal-only routing`_), bits 15:1 read
+                                           0 and ignore writes
    0x100 + e   ROUTE          RW     0     entry *e* (e < ``ROUTE_TABLE_DEPTH``), bits
                                            5:0 minimal port, bit 6 adaptive-allowed,
                                            bit 7 valid
@@ -396,6 +457,13 @@ every increment up to the end of the cycle in which the request is on the
 tile's ``cfg_in``. ``CRC_ERRORS`` counts every flit with a bad CRC that is
 written into the buffer, discarded flits included. Overruns are not checked.
 Bits 15:8 of a ROUTE write are ignored.
+
+The top accepts the tile word offsets 0x000 to 0x006 and the ROUTE entries,
+for one tile and, for writes, in the broadcast space. A transfer to any other
+tile offset (0x007 to 0x0FF, and 0x100 + ``ROUTE_TABLE_DEPTH`` to 0x3FF) ends
+with ``apb_pslverr`` and has no effect. Release 1.0 accepts offsets up to
+0x005 only, so there a transfer to offset 0x006 ends with ``apb_pslverr``,
+a broadcast write to 0x4018 included.
 
 
 Resets
@@ -414,9 +482,10 @@ synchronously, except for the wrapper instruction register, which
    rst_n          Every tile stops accepting flits, drops ``link_up`` and
                   ``xbar_req_valid``, reports a departure for every packet whose
                   arrival it has reported and whose departure it has not, and
-                  then clears its buffers, route table, error counts and
-                  configuration copies. ``ADAPTIVE`` and ``THRESHOLD`` clear. The
-                  counters, the event path and ``xchg_delta_out`` keep running.
+                  then clears its buffers, route table, error counts,
+                  ``CONTROL`` and configuration copies. ``ADAPTIVE`` and
+                  ``THRESHOLD`` clear. The counters, the event path and
+                  ``xchg_delta_out`` keep running.
                   APB transfers that the ``clk`` side takes during the reset end
                   with an error (see below for the edges). Test logic is not
                   affected.
@@ -425,13 +494,18 @@ synchronously, except for the wrapper instruction register, which
                   register clear and stay at zero. Flits keep flowing, and the
                   events of packets that arrive during the reset are lost, so
                   the counts are exact again only once the packets buffered
-                  before its release have drained.
+                  before its release have drained. The configuration registers,
+                  ``CONTROL`` included, keep their values.
    apb_rst_n      The APB interface clears and answers nothing (``apb_pready``
                   low). A transfer that was being carried into ``clk`` when the
                   reset came may or may not take effect, but never in part.
+                  The configuration registers, ``CONTROL`` included, keep
+                  their values.
    test_wrstn     The instruction register is set to FUNC without a
                   ``test_wrck`` edge, and the bypass register clears. The block
                   returns to functional clocks within four ``clk`` cycles.
+                  The configuration registers, ``CONTROL`` included, keep
+                  their values.
    ============== ================================================================
 
 ``cnt_rst_n`` acts three ``clk`` edges after its pin and must be held low for
@@ -454,11 +528,47 @@ random start are cleared by ``cnt_rst_n``. The WIR has no other reset, and
 ``test_wrstn`` must therefore be asserted at power-up as well. It needs no
 ``test_wrck`` edge.
 
-The ``clk`` side of the APB interface checks the core reset when it takes a
-transfer. An APB transfer that meets the reset, or starts in the first few
-cycles after ``rst_n`` rises, either ends with ``apb_pslverr`` and no effect
-or completes normally. A transfer never takes part effect, and a transfer that
-was ended with an error is never executed later.
+The ``clk`` side of the APB interface checks the core reset once for each
+transfer, as it stands after the fifth ``clk`` edge that follows the
+``apb_clk`` edge at which the transfer's access phase is sampled (the sixth if
+the request synchronizer resolves late). If the reset is asserted there, the
+transfer ends with ``apb_pslverr`` and has no effect. A tile read that is
+still waiting for its answer when the reset is asserted ends the same way. The
+check reads the register that also resets the tiles, which is released three
+``clk`` edges after ``rst_n`` rises (four if its synchronizer resolves late).
+
+.. table:: APB transfers at the release of ``rst_n``
+
+   ================================================ ===========================
+   access phase sampled                             outcome
+   ================================================ ===========================
+   after ``rst_n`` rises                            completes normally
+   at most four ``clk`` cycles before the rise      either outcome
+   more than four ``clk`` cycles before the rise,   ``apb_pslverr``, no effect
+   with the reset asserted
+   ================================================ ===========================
+
+At 100 MHz at most one ``apb_clk`` edge falls in the window of either outcome.
+A transfer that is in progress when ``rst_n`` falls also ends either way. A
+transfer never takes part effect, and a transfer that was ended with an error
+is never executed later.
+
+``apb_rst_n`` acts on the interface through a two-stage synchronizer on
+``apb_clk``, while the pin itself holds ``apb_pready`` low. After the pin
+rises, the interface takes a transfer at the third ``apb_clk`` edge at the
+earliest (the fourth if the synchronizer resolves late), and only once the
+acknowledge of a transfer that the reset met has fallen. A transfer whose
+setup phase falls inside that latency is not lost. Its access phase is held
+with ``apb_pready`` low until the interface takes it, and it then completes
+normally.
+
+``CONTROL`` is cleared by ``rst_n`` alone, together with the tile's other
+configuration, and a ``CONTROL`` write that takes effect as the reset begins
+is cleared with it. The first access after ``rst_n`` rises completes normally
+and reads ``CONTROL`` as 0. The first access after ``apb_rst_n`` or
+``cnt_rst_n``, or after ``test_wrstn`` in FUNC, completes normally and reads
+``CONTROL`` as it was before that reset. After ``apb_rst_n`` that may be the
+value of a ``CONTROL`` write that the reset met.
 
 
 Test
@@ -529,6 +639,16 @@ and the scan retiming flops.
 Shifting replaces the state of every register on a chain, the APB interface
 included. After SHIFT the block is therefore taken back into functional use
 with the power-up sequence of ``cnt_rst_n``, ``rst_n`` and ``apb_rst_n``.
+
+In release 1.1 the ``CONTROL`` flop of every tile sits inside one tile chain
+of 299 flops, between two of its flops, so that chain has 300 flops and its
+ends and ports are those of release 1.0. A bit shifted in at that chain's
+input leaves it one issued period later than in release 1.0, with the
+opposite polarity. Capture loads ``CONTROL`` as it loads every other register. Scan
+patterns of release 1.0 therefore do not apply to release 1.1. Patterns for
+release 1.1 are generated from the chain report that the change's ECO stage
+writes for the tile, which names that chain. The top chains are the same in
+both releases.
 
 
 Tile ports (rip_tile)
@@ -602,7 +722,14 @@ tile 5, tile 4}``.
 
 A tile that sees a request for itself in cycle *t* (at its ``cfg_in``) writes
 the register at the end of cycle *t*\ +1, or drives its answer on ``rd_out``
-in cycle *t*\ +2. Writes are not answered, so the top checks the whole
-address map, including the tile's, before it issues a request. A tile that is
-not addressed drives zero. The route table has a third read port for these
-reads.
+in cycle *t*\ +2. A ``CONTROL`` write acts on the selector from cycle
+*t*\ +3 (`Changes to the routing registers`_). Writes are not answered, so
+the top checks the whole address map, including the tile's, before it issues
+a request. A tile that is not addressed drives zero. The route table has a
+third read port for these reads.
+
+The top ends a tile read with ``apb_pslverr`` and read data 0 when the answer
+has its error bit set, as it does when no answer comes. A tile sets the bit
+only for an offset with no register, which the top's decode never passes on,
+so the bit is not set in operation. The tile of release 1.0 sets it for
+offset 0x006, and the tile of release 1.1 answers that offset without it.

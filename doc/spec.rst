@@ -16,7 +16,8 @@ fifth tile. There are no memory macros, and every store is made of flip-flops.
 
 The ports and registers are specified in the interface manual
 (Coimbrite-RIP interface). The structure, sizes and margins are derived
-below.
+below. This specification describes release 1.1, which is release 1.0 with
+one change made as an ECO (section `Releases`_).
 
 
 Levels and clocks
@@ -115,6 +116,21 @@ The tile carries the top's long buses through itself. ``cnt`` and ``cfg`` go
 outwards on buffers, ``ev`` and ``rd`` come inwards on buffers (``rd`` through
 one OR gate per tile). Only the tile's own event, its count register and its
 copy of the configuration bus are registered.
+
+In release 1.1 one tile can be held to minimal routes while the others adapt.
+The tile register ``CONTROL`` holds the bit ``MINIMAL_ONLY``. While it is set
+the selector sees ``ADAPTIVE`` low, takes the minimal route for every head and
+counts nothing in ``NONMIN``. The events still name the minimal port, so the
+counters see the same arrivals and departures.
+
+The gate for ``MINIMAL_ONLY`` is placed at the D input of the tile's
+registered copy of ``ADAPTIVE``, which it ANDs with the inverse of the bit,
+and not in the selector. This keeps the new logic off the selector's compare
+path and costs one cycle of write latency. A ``CONTROL`` request on
+``cfg_in`` in cycle *t* first acts on the selector in cycle *t*\ +3, so heads
+presented on the link in cycle *t* or later are routed with the new value and
+earlier heads with the old one (Coimbrite-RIP interface, section Changes to
+the routing registers).
 
 
 Top
@@ -257,10 +273,11 @@ pulse of the clock switch.
 ``rst_n`` is asserted. A request that the scan data or the pulse left in the
 ``apb_clk`` side is then carried into ``clk`` and ended with an error, because
 the ``clk`` side checks the core reset. If the core left its reset first, such
-a request would write its random data into ``ADAPTIVE``, ``THRESHOLD`` or a
-route entry. Four ``apb_clk`` cycles cover the reset synchronizer and the
-request register, and the ``clk`` side drops the request within three ``clk``
-cycles of its fall, so it is idle before the core leaves its reset.
+a request would write its random data into ``ADAPTIVE``, ``THRESHOLD``, a
+tile's ``CONTROL`` or a route entry. Four ``apb_clk`` cycles cover the reset
+synchronizer and the request register, and the ``clk`` side drops the request
+within three ``clk`` cycles of its fall, so it is idle before the core leaves
+its reset.
 
 ``cnt_rst_n`` must hold the exchange at zero until the drain of ``rst_n`` has
 passed it. The tiles drain the packets that the scan data describes, and each
@@ -310,6 +327,12 @@ synchronizers that carry the instruction and the update into ``clk`` stay off
 the chains, because a scan bit in any of them would change the mode in the
 middle of a shift. The first stages of the other synchronizers stay off as
 well.
+
+In release 1.0 each tile has 13 chains of 299 or 300 flops and the top 6
+chains of 297 or 298, against the limit of 320. Release 1.1 puts the tile's
+``CONTROL`` flop on one of the chains of 299, so one more tile chain has 300
+flops and the longest chain of each level keeps its length. The top gains no
+flop.
 
 
 Floorplan
@@ -531,6 +554,87 @@ cycle leaves 882 ps after the setup uncertainty.
 
 Every minimum delay at the tile is 0. The tile meets hold on its own, and the
 top repairs hold on its side of each crossing.
+
+
+Releases
+--------
+
+.. table:: Releases
+
+   ======== ============ ============================================================
+   release  ``ID``       content
+   ======== ============ ============================================================
+   1.0      0x52495001   the block as the flow builds it from ``rtl/``
+   1.1      0x52495002   release 1.0 with change 1, the tile register ``CONTROL``
+                         with its bit ``MINIMAL_ONLY``, made as an ECO on the
+                         final databases of release 1.0
+   ======== ============ ============================================================
+
+Release 1.1 keeps every port, pin, outline, mode, clock, constraint and limit
+of release 1.0. One ``make signoff`` from a clean checkout builds release 1.0,
+then change 1 on its final databases, and runs the sign-off of both.
+
+Change 1 as an ECO
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0's RTL and flow scripts stay as they are, so make still rebuilds
+the databases of release 1.0 from them. The RTL change, with the matching
+change to the reference model and the testbench, is kept as patches in
+``eco/``. ``make change1-src`` applies them to a copy of ``rtl/``, ``model/``
+and ``tb/`` in ``build/change1/src``, and every run of the changed design
+reads that copy.
+
+A scripted stage then makes the same change in gates on each level's final
+routed database, the one that its closure stage writes.
+
+.. table:: Cells added by change 1
+
+   ====== ======================================================================
+   level  cells
+   ====== ======================================================================
+   tile   ``CONTROL`` as one scan flop, its write decode at word offset 0x006,
+          its input to the read-back data (answer bit 2), a gate that clears
+          the read error (answer bit 1) for offset 0x006, and the gate on the
+          tile's copy of ``ADAPTIVE`` (section `Tile`_)
+   top    the APB decode widened to tile word offset 0x006, and the ``ID`` read
+          data of bits 1:0
+   ====== ======================================================================
+
+Each stage removes the filler cells first and places them again after the
+detailed route. The new cells are placed legally beside their loads while the
+tap cells and every other cell of release 1.0 stay locked. Hold is then
+repaired on the new paths with buffers alone, at the tile on the two new scan
+hops as well, and only the changed nets are routed again. Filler and tap
+cells carry no logic and are not counted among the cells moved or removed.
+At the tile the gate on ``ADAPTIVE`` lies on the path from ``cfg_in`` to that
+register, which is the only port path that the change touches.
+
+The ``CONTROL`` flop takes the clock leaf and the scan enable of the nearest
+flop on the ungated tree that clocks the configuration registers
+(``u_config.request`` and the tile's copy of ``ADAPTIVE``). A leaf behind one
+of the route table's clock gates is never taken. Such a gate opens in
+functional mode only for a write to its own entry, so the flop would lose
+``CONTROL`` writes, while in shift the gate's test enable holds it open and
+the scan tests would still pass.
+
+The flop is stitched into one of the tile's chains of 299 flops, between two
+of its flops and never first or last, so no new path reaches
+``test_scan_in`` or ``test_scan_out``. That chain then has 300 flops, so the
+longest chain stays at 300 against the limit of 320 and the chains stay
+balanced within one flop. The stage writes a new chain report for the tile,
+from which the scan patterns of release 1.1 are generated. The top gains no
+flop, and its chains, placement and clock tree are those of release 1.0.
+
+Each changed level has a sign-off configuration of its own,
+``signoff/rip_tile_change1.toml`` and ``signoff/rip_top_change1.toml``. Each
+includes the same locked limits as the level's release 1.0 configuration. Its
+[frozen] table starts from release 1.0's final database of the level and keeps
+the ports, pins, pin order, outline and placement, and at the top the clock
+tree as well. The tile's clock tree is left out, because the new flop is a
+sink on one of its leaves. Each configuration also holds the change's own
+targets: the cells added, moved and removed, and at the tile the chain
+lengths. The top is signed off with the views of the changed tile. The
+results stand in the run records of the change.
 
 
 Integration

@@ -8,7 +8,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$work"
 
-files=$(jq -r '.files[]' "$root/design.json" | sed "s|^|$root/|")
+design=$root/${XCHECK_DESIGN:-design.json}
+files=$(jq -r '.files[]' "$design" | sed "s|^|$root/|")
 for file in $files; do
   if [ ! -f "$file" ]; then
     echo "error: $file is missing"
@@ -16,8 +17,8 @@ for file in $files; do
     exit 1
   fi
 done
-tile_chains=$(sed -nE 's/^ *localparam TILE_SCAN_CHAINS = ([0-9]+);.*/\1/p' "$root/rtl/rip_top.v")
-top_chains=$(sed -nE 's/^ *localparam TOP_SCAN_CHAINS = ([0-9]+);.*/\1/p' "$root/rtl/rip_top.v")
+tile_chains=$(sed -nE 's/^ *localparam TILE_SCAN_CHAINS = ([0-9]+);.*/\1/p' $(echo "$files" | grep '/rip_top.v$'))
+top_chains=$(sed -nE 's/^ *localparam TOP_SCAN_CHAINS = ([0-9]+);.*/\1/p' $(echo "$files" | grep '/rip_top.v$'))
 
 iverilog -g2012 -o "$work/xcheck.vvp" -s xcheck_tb \
   -P xcheck_tb.TILE_CHAINS="$tile_chains" -P xcheck_tb.TOP_CHAINS="$top_chains" \
