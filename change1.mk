@@ -97,16 +97,16 @@ CHANGE1_TOP_SHIFT_WORKLOAD := -D power_mode=shift -D workload_name=_shift -D pow
 
 .PHONY: signoff signoff-change1-tile signoff-change1-tile-shift signoff-change1-top signoff-change1-top-shift checks-change1
 
-signoff-change1-tile: $(CHANGE1_TILE)/6_final.gds
+signoff-change1-tile: $(CHANGE1_TILE)/6_final.gds $(CHANGE1_TILE)/1_2_yosys.v
 	$(SIGNOFF) run signoff/rip_tile_change1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_tile_change1
 
-signoff-change1-tile-shift: $(CHANGE1_TILE)/6_final.gds
+signoff-change1-tile-shift: $(CHANGE1_TILE)/6_final.gds $(CHANGE1_TILE)/1_2_yosys.v
 	$(SIGNOFF) run signoff/rip_tile_change1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(TILE_SHIFT_WORKLOAD) --out build/signoff_tile_change1_shift
 
-signoff-change1-top: $(CHANGE1_TOP)/6_final.gds $(CHANGE1_TILE_VIEWS) $(CHANGE1_TILE_ARRIVAL)
+signoff-change1-top: $(CHANGE1_TOP)/6_final.gds $(CHANGE1_TOP)/1_2_yosys.v $(CHANGE1_TILE_VIEWS) $(CHANGE1_TILE_ARRIVAL)
 	$(SIGNOFF) run signoff/rip_top_change1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff_top_change1
 
-signoff-change1-top-shift: $(CHANGE1_TOP)/6_final.gds $(CHANGE1_TILE_VIEWS) $(CHANGE1_TILE_ARRIVAL)
+signoff-change1-top-shift: $(CHANGE1_TOP)/6_final.gds $(CHANGE1_TOP)/1_2_yosys.v $(CHANGE1_TILE_VIEWS) $(CHANGE1_TILE_ARRIVAL)
 	$(SIGNOFF) run signoff/rip_top_change1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(CHANGE1_TOP_SHIFT_WORKLOAD) --out build/signoff_top_change1_shift
 
 # project checks on the changed databases
@@ -124,17 +124,19 @@ checks-change1: $(CHANGE1_STAMP)
 
 # full sign-off: release 1.0's databases, the change on them, sign-off of both changed levels in
 # both workloads and the project checks on the changed databases
-# the tile's ECO and the top's release 1.0 flow run side by side, then the tile's sign-off beside
-# the top's ECO
-CHANGE1_SIDE_CORES ?= 6
+# the tile's ECO, its resynthesis and its sign-off run beside release 1.0's top flow, and the
+# top's ECO starts once both are done
+CHANGE1_TILE_CORES ?= 6
+CHANGE1_TOP_CORES ?= 8
 signoff: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL) $(CHANGE1_STAMP)
-	$(MAKE) --no-print-directory change1-tile CLOSURE_CORES=$(CHANGE1_SIDE_CORES) & \
+	{ $(MAKE) --no-print-directory change1-tile CLOSURE_CORES=$(CHANGE1_TILE_CORES) && \
+	  $(MAKE) --no-print-directory change1-tile-synth change1-top-synth CLOSURE_CORES=$(CHANGE1_TILE_CORES) && \
+	  { $(MAKE) --no-print-directory signoff-change1-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
+	    $(MAKE) --no-print-directory signoff-change1-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
+	    wait; }; } & \
 	$(MAKE) --no-print-directory top-final; \
 	wait
-	$(MAKE) --no-print-directory signoff-change1-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
-	$(MAKE) --no-print-directory signoff-change1-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
-	$(MAKE) --no-print-directory change1-top CLOSURE_CORES=$(CHANGE1_SIDE_CORES); \
-	wait
+	$(MAKE) --no-print-directory change1-top CLOSURE_CORES=$(CHANGE1_TOP_CORES)
 	$(MAKE) --no-print-directory signoff-change1-top SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory signoff-change1-top-shift SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) & \
 	wait
