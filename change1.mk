@@ -120,7 +120,30 @@ CHANGE1_CHECK_SETTINGS := CHECKS=$(CHANGE1_CHECKS) CHECK_STAGE=6_final CHECK_DES
 
 checks-change1: $(CHANGE1_STAMP)
 	mkdir -p $(CHANGE1_CHECKS)
-	$(MAKE) --no-print-directory checks $(CHANGE1_CHECK_SETTINGS); echo $$? > $(CHANGE1_CHECKS)/status
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(CHANGE1_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory equiv-syndrome-change1 || status=1; \
+	echo $$status > $(CHANGE1_CHECKS)/status
+
+# next state of the tile's CRC syndrome registers, proved with global BDDs
+# sign-off's equiv check leaves these 32 undecided after the resynthesis
+# 6_final.v is written in the same session as 6_final.odb, which sign-off reads
+.PHONY: equiv-syndrome-change1 equiv-syndrome-negative
+
+EQUIV_SYNDROME_GOLD := $(CHANGE1_TILE)/1_2_yosys.v
+EQUIV_SYNDROME_GATE := $(CHANGE1_TILE)/6_final.v
+
+equiv-syndrome-change1:
+	tests/equiv/syndrome_check.sh $(EQUIV_SYNDROME_GOLD) $(EQUIV_SYNDROME_GATE) $(CHANGE1_CHECKS)/equiv_syndrome
+
+# an XOR2 behind u_buffer.syndrome[7] swapped for an XNOR2, or the other way round
+equiv-syndrome-negative:
+	mkdir -p $(CHANGE1_CHECKS)/equiv_syndrome_negative
+	tclsh tests/equiv/swap_gate.tcl $(EQUIV_SYNDROME_GATE) 'u_buffer.syndrome[7]' $(CHANGE1_CHECKS)/equiv_syndrome_negative/6_final.v
+	! tests/equiv/syndrome_check.sh $(EQUIV_SYNDROME_GOLD) $(CHANGE1_CHECKS)/equiv_syndrome_negative/6_final.v \
+	  $(CHANGE1_CHECKS)/equiv_syndrome_negative/check
+	grep -F 'u_buffer.syndrome[7] ' $(CHANGE1_CHECKS)/equiv_syndrome_negative/check/report.txt | grep 'FAIL: counterexample'
+	grep -x '31 of 32 syndrome registers proved' $(CHANGE1_CHECKS)/equiv_syndrome_negative/check/report.txt
 
 # full sign-off: release 1.0's databases, the change on them, sign-off of both changed levels in
 # both workloads and the project checks on the changed databases
