@@ -250,7 +250,7 @@ diff -ruN a/tb/rip_top_tb.sv b/tb/rip_top_tb.sv
        apb_check(tile_address(t, 16'h100));
      end
  
-@@ -2258,6 +2263,359 @@
+@@ -2258,6 +2263,370 @@
      finish_run();
    endtask
  
@@ -604,13 +604,24 @@ diff -ruN a/tb/rip_top_tb.sv b/tb/rip_top_tb.sv
 +    drain();
 +    congest(-56, 6);
 +    check_tile_registers(4, CONTROL_WORD);
++
++    // heads around the threshold, with the hot counts from two below it
++    congest(CONTROL_THRESHOLD - 2, 1);
++    start_head_logs();
++    traffic(1, 5, 1, 1);
++    wait_cycles(400);
++    drain();
++    count_heads(1, nonmin, held_heads);
++    $display("tile 1: %0d of %0d heads nonminimal with counts from %0d and THRESHOLD %0d", nonmin,
++             model.tiles[1].head_log.size(), CONTROL_THRESHOLD - 2, CONTROL_THRESHOLD);
++    congest(-56, 1);
 +    finish_run();
 +  endtask
 +
    // run selection
  
    initial begin
-@@ -2326,6 +2684,7 @@
+@@ -2326,6 +2695,7 @@
        "stall":     run_stall();
        "long_counts": run_long_counts();
        "test_exit": run_test_exit();
