@@ -334,7 +334,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final databases into
-``build/handoff`` with a manifest that lists every file.
+``build/handoff`` with a manifest that lists every file with its source, the
+run that built the databases and the file's SHA-256 digest.
 
 .. table:: Hand-off files
 
@@ -344,16 +345,71 @@ Hand-off views
    GDS              ``rip_top`` with the eight tile copies
    abstract LEF     outline, pins and their layers, supply straps, obstructions
    Liberty          ``rip_top`` at SS, TT and FF, for func and for staggered
-                    shift (six models)
+                    shift, each as a late and an early model (twelve models)
    netlists         gate-level Verilog of ``rip_top`` and of ``rip_tile``
-   SPEF             extracted parasitics of both levels
+   SPEF             extracted parasitics of both levels, one file per level
+                    under an SS and an FF name
    SDC              one file for each mode (func, capture, shift and
                     shift_aligned)
    manifest         the list of files
    ================ ==============================================================
 
+ASAP7 has one extraction set, so ``rip_top_SS.spef`` and ``rip_top_FF.spef``
+are the same parasitics, used at both the slow and the fast corner, and so are
+``rip_tile_SS.spef`` and ``rip_tile_FF.spef``. ``make handoff`` stops if the
+two files of a level differ. The tile's parasitics are read once for each
+``rip_tile`` instance.
+
+The run named in the manifest is found from the digest of the top's database
+in the project's record of the databases of each run (``runs/databases.csv``),
+and the tile's run is given beside the tile's files in the same way. A
+database that no run has recorded yet is named by its level, its flow variant
+and the first 12 hex digits of its digest.
+
+
+Timing models
+-------------
+
 The Liberty models time the block from its pins, so the paths inside it are
-closed by the block's own sign-off and not by the chip's.
+closed by the block's own sign-off and not by the chip's. Each mode and
+corner has two models of the cell ``rip_top``, with the same pins and the same
+setup and hold requirements at the inputs. They differ in the delays of the
+output arcs, both clock-to-output and combinational.
+
+.. table:: Models of one mode and corner (MODE func or shift, CORNER SS, TT or FF)
+
+   ================================== ============ =================================
+   file                               used for     output delays
+   ================================== ============ =================================
+   ``rip_top_MODE_CORNER.lib``        setup (max)  latest, with the late derate
+   ``rip_top_MODE_CORNER_early.lib``  hold (min)   earliest, with the early derate
+   ================================== ============ =================================
+
+The func models also serve the capture mode. The two models of a corner are
+read together, the late one for max and the early one for min, for example
+in OpenSTA::
+
+   read_liberty -max rip_top_func_FF.lib
+   read_liberty -min rip_top_func_FF_early.lib
+
+A hold check that reads the late model alone is optimistic at the block's
+outputs, by up to 136.6 ps at SS and 82.8 ps at FF on ``test_top_scan_out[4]``
+in run top-21, and a setup check that reads the early model alone is
+optimistic in the same way. The model check (Project checks, section Timing
+model) reads each pair into OpenSTA as above and compares what it times with
+the block.
+
+The clocked arcs count from the block's clock pins, so the chip must time the
+block with propagated clocks. With an ideal clock, OpenSTA takes the model's
+own clock insertion (its clock tree path arcs, 238 ps early and 261 ps late
+on ``clk`` at FF in run top-21) out of every clocked arc, as if the block's
+internal clock were ideal as well.
+
+Two outputs also have a combinational arc: ``test_wso`` from
+``test_selectwir`` and ``apb_pready`` from ``apb_rst_n``. The block's
+constraints give the reset pins no hold relation, so the early delay from
+``apb_rst_n`` is timed with that exception lifted and is the shortest delay
+of the path. Both models carry the output slews of the late timing.
 
 
 Known risks

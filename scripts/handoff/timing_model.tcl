@@ -46,47 +46,101 @@ foreach port [all_inputs] {
 }
 close $file
 
-# clock to output
-set file [open $::env(HANDOFF_LOAD_SWEEP) w]
-puts $file "port\tclock\tclock_edge\ttransition\tload_ff\tarrival_ps"
-foreach load {0 1 2 4 8 16 32 64} {
-  # a load set after the parasitics is timed wrongly until they are read again
-  set_load $load [all_outputs]
-  read_spef $::env(HANDOFF_TOP_SPEF)
-  sta::worst_slack_cmd max
+# output arcs, late and early
+# a path launched at an input is a combinational arc, whose delay counts from the input's own arrival
+set inputs [dict create]
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin_error port $port]]} {
+    dict set inputs [get_full_name $port] 1
+  }
+}
+
+proc output_delays {file load side kinds} {
   foreach port [all_outputs] {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
     set worst [dict create]
     foreach data_edge {rise fall} {
-      set paths [$vertex path_iterator $data_edge max]
+      set paths [$vertex path_iterator $data_edge $side]
       while {[$paths has_next]} {
         set path [$paths next]
         set tag [$path tag]
-        if {[regexp {^\S+ \S+ [\^v]max unclocked } $tag]} {
-          continue
-        }
-        if {![regexp {^\S+ \S+ [\^v]max (\S+) ([\^v]) clk_src \S+ crpr_pin (\S+)} $tag -> clock_name mark common]} {
+        set start [$path start_path]
+        set start_pin [get_full_name [$start pin]]
+        if {[regexp {^\S+ \S+ [\^v](?:max|min) unclocked } $tag]} {
+          set common null
+        } elseif {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) clk_src \S+ crpr_pin (\S+)} $tag -> clock_name mark common]} {
           error "unparsed path tag at $name: $tag"
         }
-        # launched at an input, which the model gives as a combinational arc
-        if {$common eq "null"} {
+        if {$common ne "null"} {
+          set clock [sta::find_clock $clock_name]
+          set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+          set key [list clocked [clock_source $clock] $launch $data_edge]
+          set value [expr {[$path arrival] - [$clock time $launch]}]
+        } elseif {[dict exists $::inputs $start_pin]} {
+          set key [list combinational $start_pin {} $data_edge]
+          set value [expr {[$path arrival] - [$start arrival]}]
+          dict set ::combinational_inputs($side) $start_pin 1
+        } else {
           continue
         }
-        set clock [sta::find_clock $clock_name]
-        set launch [expr {$mark eq "^" ? "rise" : "fall"}]
-        set key [list [clock_source $clock] $launch $data_edge]
-        set value [expr {[$path arrival] - [$clock time $launch]}]
-        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+        if {[lindex $key 0] ni $kinds} {
+          continue
+        }
+        if {![dict exists $worst $key]} {
           dict set worst $key $value
+        } elseif {$side eq "max"} {
+          dict set worst $key [expr {max($value, [dict get $worst $key])}]
+        } else {
+          dict set worst $key [expr {min($value, [dict get $worst $key])}]
         }
       }
       $paths finish
     }
     dict for {key value} $worst {
-      puts $file [join [list $name {*}$key $load [format %.4f [expr {$value * 1e12}]]] "\t"]
+      lassign $key kind related edge data_edge
+      puts $file [join [list $name $kind [dict get {max late min early} $side] $related $edge $data_edge $load \
+                          [format %.4f [expr {$value * 1e12}]]] "\t"]
     }
   }
+}
+
+set combinational_inputs(max) [dict create]
+set combinational_inputs(min) [dict create]
+set file [open $::env(HANDOFF_LOAD_SWEEP) w]
+puts $file "port\tkind\tside\trelated\tclock_edge\ttransition\tload_ff\tdelay_ps"
+set loads {0 1 2 4 8 16 32 64}
+foreach load $loads {
+  # a load set after the parasitics is timed wrongly until they are read again
+  set_load $load [all_outputs]
+  read_spef $::env(HANDOFF_TOP_SPEF)
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  output_delays $file $load max {clocked combinational}
+  output_delays $file $load min clocked
+}
+
+# early combinational arcs
+# the constraints cut the early paths from the asynchronous reset pins, so the hold exceptions from the
+# inputs of these arcs are lifted while they are timed, and those that cut a path are set again
+set inputs_cut {}
+foreach input [dict keys $combinational_inputs(max)] {
+  if {![dict exists $combinational_inputs(min) $input]} {
+    lappend inputs_cut $input
+  }
+}
+if {[dict size $combinational_inputs(max)] > 0} {
+  unset_path_exceptions -hold -from [get_ports [dict keys $combinational_inputs(max)]]
+  foreach load $loads {
+    set_load $load [all_outputs]
+    read_spef $::env(HANDOFF_TOP_SPEF)
+    sta::worst_slack_cmd min
+    output_delays $file $load min combinational
+  }
+}
+if {[llength $inputs_cut] > 0} {
+  puts "early combinational arcs timed without the hold exceptions from $inputs_cut"
+  set_false_path -hold -from [get_ports $inputs_cut]
 }
 close $file
 set_load 0 [all_outputs]

@@ -99,20 +99,22 @@ def model_arcs(library, cell_name):
             pins.extend(child.find('pin'))
     arcs = {}
     capacitance = {}
-    combinational = 0
     for pin in pins:
         port = pin.args[0]
         capacitance[port] = float(pin.attributes.get('capacitance', 0.0))
         for timing in pin.find('timing'):
             kind = timing.attributes.get('timing_type', 'combinational')
             clock = timing.attributes.get('related_pin', '')
-            if kind in ('combinational', 'min_clock_tree_path', 'max_clock_tree_path'):
-                combinational += kind == 'combinational'
+            if kind in ('min_clock_tree_path', 'max_clock_tree_path'):
                 continue
-            match = re.fullmatch(r'(setup|hold)_(rising|falling)|(rising|falling)_edge', kind)
+            match = re.fullmatch(r'(setup|hold)_(rising|falling)|(rising|falling)_edge|combinational', kind)
             if not match:
                 raise ValueError(f'{port}: timing type {kind} is not judged by this check')
-            if match.group(1):
+            if kind == 'combinational':
+                check = 'combinational'
+                edge = ''
+                tables = {'rise': 'cell_rise', 'fall': 'cell_fall'}
+            elif match.group(1):
                 check = match.group(1)
                 edge = 'rise' if match.group(2) == 'rising' else 'fall'
                 tables = {'rise': 'rise_constraint', 'fall': 'fall_constraint'}
@@ -128,7 +130,21 @@ def model_arcs(library, cell_name):
                 values = numbers(table.attributes['values'])
                 index = numbers(table.attributes['index_1']) if 'index_1' in table.attributes else [0.0]
                 arcs[(port, check, clock, edge, transition)] = (index, values)
-    return arcs, capacitance, combinational
+    return arcs, capacitance
+
+
+def evaluate(arcs, capacitance, row, check):
+    index, values = arcs[(row['port'], check, row['clock'], row['clock_edge'], row['transition'])]
+    # the timer adds the pin capacitance of the model to the load
+    load = float(row['load_ff']) + capacitance[row['port']] if row['load_ff'] else 0.0
+    return interpolate(index, values, load)
+
+
+def arc_name(row, kind):
+    name = f'{row["port"]} {kind}'
+    if kind.startswith('combinational'):
+        return f'{name} from {row["clock"]} {row["transition"]}'
+    return f'{name} to {row["clock"]} {row["clock_edge"]} {row["transition"]}'
 
 
 def main():
@@ -137,46 +153,57 @@ def main():
     parser.add_argument('port_timing')
     parser.add_argument('report')
     parser.add_argument('--tolerance', type=float, required=True, help='ps')
+    parser.add_argument('--side', choices=('late', 'early'), default='late',
+                        help='late: the model for setup, early: the model for hold')
+    parser.add_argument('--readback', help='arrivals of the models as OpenSTA times them (model_readback.tcl)')
     parser.add_argument('--cell', default='rip_top')
     parser.add_argument('--label', default='')
     options = parser.parse_args()
+    label = f'{options.label} {options.side}'.strip()
 
     try:
-        arcs, capacitance, combinational = model_arcs(parse_liberty(options.model), options.cell)
+        arcs, capacitance = model_arcs(parse_liberty(options.model), options.cell)
         with open(options.port_timing) as file:
             rows = list(csv.DictReader(file, delimiter='\t'))
+        readback = []
+        if options.readback:
+            with open(options.readback) as file:
+                readback = list(csv.DictReader(file, delimiter='\t'))
     except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f'model check {options.label}: cannot read the inputs: {error}')
-        print(f'model check {options.label} FAIL')
+        print(f'model check {label}: cannot read the inputs: {error}')
+        print(f'model check {label} FAIL')
         return 1
-    if not rows:
-        print(f'model check {options.label}: the port timing table is empty')
-        print(f'model check {options.label} FAIL')
+    if not rows or (options.readback and not readback):
+        print(f'model check {label}: the port timing or the read-back table is empty')
+        print(f'model check {label} FAIL')
         return 1
+
+    # rows of the other side are not judged here
+    suffix = '_early' if options.side == 'early' else ''
+    judged = {'setup': 'setup', 'hold': 'hold', 'clock_to_output' + suffix: 'clock_to_output',
+              'combinational' + suffix: 'combinational'}
 
     misses = []
     compared = 0
     worst = 0.0
+    worst_arc = ''
+    optimism = 0.0
+    optimism_arc = ''
     early_gap = 0.0
     early_port = ''
     seen = set()
     for row in rows:
         kind = row['kind']
-        judged = kind != 'clock_to_output_early'
-        check = 'clock_to_output' if not judged else kind
-        key = (row['port'], check, row['clock'], row['clock_edge'], row['transition'])
+        check = judged.get(kind)
         reference = float(row['value_ps'])
+        key = (row['port'], check or kind.replace('_early', ''), row['clock'], row['clock_edge'], row['transition'])
         if key not in arcs:
-            if judged:
-                misses.append(f'{row["port"]} {kind} to {row["clock"]} {row["clock_edge"]} {row["transition"]}: '
-                              f'block {reference:.1f} ps, no arc in the model')
+            if check:
+                misses.append(f'{arc_name(row, kind)}: block {reference:.1f} ps, no arc in the model')
             continue
-        index, values = arcs[key]
-        # the timer adds the pin capacitance of the model to the load
-        load = float(row['load_ff']) + capacitance[row['port']] if row['load_ff'] else 0.0
-        value = interpolate(index, values, load)
-        if not judged:
-            if value - reference > early_gap:
+        value = evaluate(arcs, capacitance, row, key[1])
+        if not check:
+            if kind == 'clock_to_output_early' and value - reference > early_gap:
                 early_gap = value - reference
                 early_port = row['port']
             continue
@@ -185,18 +212,53 @@ def main():
         difference = value - reference
         if abs(difference) > abs(worst):
             worst = difference
+            worst_arc = arc_name(row, kind)
+        # a later output or a smaller hold requirement in the model hides a hold violation
+        if options.side == 'early' and check != 'setup':
+            hidden = -difference if check == 'hold' else difference
+            if hidden > optimism:
+                optimism = hidden
+                optimism_arc = arc_name(row, kind)
         if abs(difference) > options.tolerance:
-            misses.append(f'{row["port"]} {kind} to {row["clock"]} {row["clock_edge"]} {row["transition"]}: '
-                          f'model {value:.1f} ps, block {reference:.1f} ps, difference {difference:+.1f} ps')
+            misses.append(f'{arc_name(row, kind)}: model {value:.1f} ps, block {reference:.1f} ps, '
+                          f'difference {difference:+.1f} ps')
     for key in sorted(set(arcs) - seen):
         port, check, clock, edge, transition = key
-        misses.append(f'{port} {check} to {clock} {edge} {transition}: arc in the model, none in the block')
+        misses.append(f'{port} {check} {clock} {edge} {transition}: arc in the model, none in the block')
+
+    # the models as OpenSTA reads them
+    read_back = 0
+    read_worst = 0.0
+    read_seen = set()
+    for row in readback:
+        check = judged.get(row['kind'])
+        if check not in ('clock_to_output', 'combinational'):
+            continue
+        key = (row['port'], check, row['clock'], row['clock_edge'], row['transition'])
+        if key not in arcs:
+            misses.append(f'{arc_name(row, row["kind"])}: read back by OpenSTA, no arc in the model')
+            continue
+        read_seen.add(key)
+        read_back += 1
+        difference = float(row['value_ps']) - evaluate(arcs, capacitance, row, check)
+        read_worst = max(read_worst, abs(difference))
+        if abs(difference) > 0.05:
+            misses.append(f'{arc_name(row, row["kind"])}: OpenSTA times {float(row["value_ps"]):.2f} ps, '
+                          f'the table gives {float(row["value_ps"]) - difference:.2f} ps')
+    if options.readback:
+        for key in sorted(key for key in set(arcs) - read_seen if key[1] in ('clock_to_output', 'combinational')):
+            misses.append(f'{" ".join(key)}: arc in the model, not timed by OpenSTA')
 
     verdict = 'FAIL' if misses else 'PASS'
-    summary = (f'model check {options.label}: {compared} arcs compared, worst difference {worst:+.2f} ps '
-               f'(tolerance {options.tolerance:.1f} ps), {len(misses)} misses, '
-               f'{combinational} combinational arcs not judged, '
-               f'early clock to output up to {early_gap:.1f} ps below the model ({early_port or "none"}) {verdict}')
+    summary = (f'model check {label}: {compared} arcs compared, worst difference {worst:+.2f} ps '
+               f'({worst_arc or "none"}, tolerance {options.tolerance:.1f} ps), {len(misses)} misses')
+    if options.side == 'early':
+        summary += f', optimistic for hold by at most {optimism:.2f} ps ({optimism_arc or "none"})'
+    else:
+        summary += f', early clock to output up to {early_gap:.1f} ps below this model ({early_port or "none"})'
+    if options.readback:
+        summary += f', {read_back} output arcs read back by OpenSTA within {read_worst:.3f} ps'
+    summary += f' {verdict}'
     with open(options.report, 'w') as file:
         file.write(summary + '\n')
         for line in misses:

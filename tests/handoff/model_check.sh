@@ -7,7 +7,7 @@ views=$2
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$work"
-rm -f "$work"/*.tsv "$work"/*.rpt "$work"/*.log
+rm -f "$work"/*.tsv "$work"/*.rpt "$work"/*.log "$work"/*.v
 
 # reference port timing
 # loads are kept and the driving cell dropped, as when the models are written
@@ -29,14 +29,34 @@ done | xargs -P 2 -L 1 sh -c '
 status=0
 for mode in func shift; do
   for corner in SS TT FF; do
-    if ! grep -q '^port timing: ' "$work/${mode}_$corner.log"; then
+    name=${mode}_$corner
+    if ! grep -q '^port timing: ' "$work/$name.log"; then
       echo "port timing $mode $corner did not finish:"
-      grep '^Error' "$work/${mode}_$corner.log" | head -5
+      grep '^Error' "$work/$name.log" | head -5
       status=1
       continue
     fi
-    "$PYTHON_EXE" "$here/model_check.py" "$views/rip_top_${mode}_$corner.lib" "$work/${mode}_$corner.tsv" \
-      "$work/${mode}_$corner.rpt" --tolerance "$HANDOFF_TOLERANCE" --label "$mode $corner" || status=1
+
+    # both models in one OpenSTA session, late for max and early for min
+    late=$views/rip_top_$name.lib
+    early=$views/rip_top_${name}_early.lib
+    readback=
+    if "$PYTHON_EXE" "$here/model_stub.py" "$late" "$work/${name}_harness.v" > "$work/${name}_readback.log" 2>&1 &&
+       HANDOFF_LATE_MODEL=$late HANDOFF_EARLY_MODEL=$early HANDOFF_HARNESS=$work/${name}_harness.v \
+       HANDOFF_PORT_TIMING=$work/$name.tsv HANDOFF_READBACK=$work/${name}_readback.tsv \
+       "$STA" -no_splash -exit "$here/model_readback.tcl" >> "$work/${name}_readback.log" 2>&1 &&
+       grep -q '^read back: ' "$work/${name}_readback.log"; then
+      readback=$work/${name}_readback.tsv
+    else
+      echo "read-back of the $mode $corner models did not finish:"
+      tail -n 5 "$work/${name}_readback.log"
+      status=1
+    fi
+
+    "$PYTHON_EXE" "$here/model_check.py" "$late" "$work/$name.tsv" "$work/$name.rpt" \
+      --tolerance "$HANDOFF_TOLERANCE" --side late --label "$mode $corner" ${readback:+--readback "$readback"} || status=1
+    "$PYTHON_EXE" "$here/model_check.py" "$early" "$work/$name.tsv" "$work/${name}_early.rpt" \
+      --tolerance "$HANDOFF_TOLERANCE" --side early --label "$mode $corner" ${readback:+--readback "$readback"} || status=1
   done
 done
 

@@ -23,15 +23,22 @@ set out [open $::env(HANDOFF_PORT_TIMING) w]
 puts $out "port\tkind\tclock\tclock_edge\ttransition\tvalue_ps\tload_ff"
 set rows 0
 
-# clock to output
-# paths launched at an input are left to the combinational arcs of the model
-sta::worst_slack_cmd max
-sta::worst_slack_cmd min
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
-  foreach side {max min} kind {clock_to_output clock_to_output_early} {
+# output arcs
+# a path launched at a register is a clock-to-output arc, one launched at an input a combinational arc
+# whose delay counts from the input's arrival
+set data_inputs [dict create]
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin_error port $port]]} {
+    dict set data_inputs [get_full_name $port] 1
+  }
+}
+
+proc output_rows {out side kinds} {
+  set rows 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
     set worst [dict create]
     foreach data_edge {rise fall} {
       set paths [$vertex path_iterator $data_edge $side]
@@ -39,18 +46,27 @@ foreach port [all_outputs] {
         set path [$paths next]
         set tag [$path tag]
         if {[regexp {^\S+ \S+ [\^v](?:max|min) unclocked } $tag]} {
-          continue
-        }
-        if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) clk_src \S+ crpr_pin (\S+)} $tag -> clock_name mark common]} {
+          set common null
+        } elseif {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) clk_src \S+ crpr_pin (\S+)} $tag -> clock_name mark common]} {
           error "unparsed path tag at $name: $tag"
         }
-        if {$common eq "null"} {
+        if {$common ne "null"} {
+          set clock [sta::find_clock $clock_name]
+          set launch [expr {$mark eq "^" ? "rise" : "fall"}]
+          set key [list clock_to_output [clock_port $clock] $launch $data_edge]
+          set value [expr {[$path arrival] - [$clock time $launch]}]
+        } else {
+          set start [$path start_path]
+          set input [get_full_name [$start pin]]
+          if {![dict exists $::data_inputs $input]} {
+            continue
+          }
+          set key [list combinational $input {} $data_edge]
+          set value [expr {[$path arrival] - [$start arrival]}]
+        }
+        if {[lindex $key 0] ni $kinds} {
           continue
         }
-        set clock [sta::find_clock $clock_name]
-        set launch [expr {$mark eq "^" ? "rise" : "fall"}]
-        set value [expr {[$path arrival] - [$clock time $launch]}]
-        set key [list [clock_port $clock] $launch $data_edge]
         if {![dict exists $worst $key]} {
           dict set worst $key $value
         } elseif {$side eq "max"} {
@@ -62,12 +78,25 @@ foreach port [all_outputs] {
       $paths finish
     }
     dict for {key value} $worst {
-      lassign $key clock edge data_edge
-      puts $out "$name\t$kind\t$clock\t$edge\t$data_edge\t[ps $value]\t$load"
+      lassign $key kind related edge data_edge
+      if {$kind eq "combinational" && $side eq "max"} {
+        dict set ::combinational_inputs $related 1
+      }
+      if {$side eq "min"} {
+        append kind _early
+      }
+      puts $out "$name\t$kind\t$related\t$edge\t$data_edge\t[ps $value]\t$load"
       incr rows
     }
   }
+  return $rows
 }
+
+set combinational_inputs [dict create]
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+incr rows [output_rows $out max {clock_to_output combinational}]
+incr rows [output_rows $out min clock_to_output]
 
 # input setup and hold
 foreach port [all_inputs] {
@@ -105,6 +134,15 @@ foreach port [all_inputs] {
       incr rows
     }
   }
+}
+
+# early combinational arcs
+# the hold exceptions from their inputs are lifted, as in the model, because the constraints cut the
+# early paths from the asynchronous reset pins
+if {[dict size $combinational_inputs] > 0} {
+  unset_path_exceptions -hold -from [get_ports [dict keys $combinational_inputs]]
+  sta::worst_slack_cmd min
+  incr rows [output_rows $out min combinational]
 }
 close $out
 puts "port timing: $rows rows written to $::env(HANDOFF_PORT_TIMING)"
