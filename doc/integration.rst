@@ -393,11 +393,13 @@ in OpenSTA::
    read_liberty -min rip_top_func_FF_early.lib
 
 A hold check that reads the late model alone is optimistic at the block's
-outputs, by up to 136.6 ps at SS and 82.8 ps at FF on ``test_top_scan_out[4]``
-in run top-21, and a setup check that reads the early model alone is
+outputs, by up to 136.5 ps at SS and 82.8 ps at FF on ``test_top_scan_out[4]``
+in run top-22, and a setup check that reads the early model alone is
 optimistic in the same way. The model check (Project checks, section Timing
 model) reads each pair into OpenSTA as above and compares what it times with
-the block.
+the block. On the views of run top-22 every arc of all twelve models lies
+within 0.2 ps of the block, and no early model is later than the block by
+more than 0.01 ps at any output.
 
 The clocked arcs count from the block's clock pins, so the chip must time the
 block with propagated clocks. With an ideal clock, OpenSTA takes the model's
