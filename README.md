@@ -110,7 +110,7 @@ ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and Icarus Verilog.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants of both levels, the tile through placement, the floorplan check with its failing case, and the early sign-off of both levels |
+| `make test` | the test command: lock, design, bench, coverage and mutants of both levels, the tile through placement, the floorplan check with its failing case, the early sign-off of both levels, and lock, design and bench of both levels of change 1 on the patched copy |
 | `make signoff` | release 1.1: release 1.0's databases of both levels, change 1's ECO stage on each, `signoff run` of both changed levels in the functional and the staggered-shift workload, the project checks on the changed databases, and each verdict |
 | `make signoff-1.0` | release 1.0: both levels to GDS, their sign-off in both workloads, the project checks |
 | `make change1-tile`, `make change1-top` | change 1's ECO stage on a level's release 1.0 database, with its final report, GDS and (tile) views |
