@@ -160,7 +160,25 @@ The run names come from the digests of the databases in
 ``runs/databases.csv`` (top-22, and tile-15 beside the tile's files). The
 manifest calls both parasitics files of a level the one ASAP7 extraction
 set, used at the slow and the fast corner; the target compares them and
-stops if they differ. HANDOFF_CHECK
+stops if they differ.
+
+``make handoff-check`` in the same clone, 16:30 to 16:47, judged all twelve
+models, the late one of each mode and corner for setup and the early one
+for hold, and read every pair back through OpenSTA:
+
+::
+
+   model check func FF late: 11145 arcs compared, worst difference -0.10 ps (...), 0 misses, early clock to output up to 82.8 ps below this model (test_top_scan_out[4]), 3700 output arcs read back by OpenSTA within 0.001 ps PASS
+   model check func FF early: 11145 arcs compared, worst difference -0.09 ps (...), 0 misses, optimistic for hold by at most 0.01 ps (xchg_delta_out[240] ...), 3700 output arcs read back by OpenSTA within 0.001 ps PASS
+   MODEL CHECK PASS
+
+So a chip-level hold check that reads the early models sees every output of
+the block within 0.01 ps of its own earliest arrival, where the late model
+alone is up to 82.8 ps (FF) and 136.5 ps (SS) late on
+``test_top_scan_out[4]``. ``make handoff-check-negative`` ran in the working
+checkout on the same views and databases, with the hand-off scripts of
+``7a52284``, and each of its four cases failed as it must (Project checks,
+section Timing model).
 
 Not checked
 -----------
