@@ -47,3 +47,4 @@ tile-14r,rip_tile,closure stage and views,23319,3307,63.7,,,,0,0,81,clean_top21.
 ci-10,both,detailed placement,,,,,,,,,13,ci-10.rst,.ci/run from a clean clone of 9b939d2 with an empty HOME: 3 passed and 0 failed
 tile-15,rip_tile,change 1 ECO stage and sign-off,23348,3310,63.8,+6.9,0,+4.0,,0,76,change1.rst,"release 1.1: release 1.0's tile built again from an empty build/ (make tile-final at 0df8e18, 76 min), then change 1's ECO stage in make signoff at a879d42: CONTROL flop on an ungated leaf, stitched into chain 5 (6 chains of 300, 7 of 299), 29 cells added (7 hold buffers), none moved, 0 router violations; SIGNOFF OPEN in both workloads on the equiv tool row (32 syndrome registers undecided), which make equiv-syndrome-change1 proves; setup and hold from sign-off"
 top-22,rip_top,change 1 ECO stage and sign-off,26998,,81.7,+3.8,0,+0.9,0,0,131,change1.rst,"release 1.1: release 1.0's top built again in make signoff at a879d42, change 1's ECO stage on the views of tile-15: 4 cells added, none moved, 65 nets rerouted, no hold buffer; SIGNOFF OPEN in both workloads on sdc (tool rows) and levels (the tile's open row); project checks PASS; setup and hold from sign-off (minutes: the whole make signoff)"
+ci-11,both,detailed placement,,,,,,,,,11,ci-11.rst,".ci/run from a clean clone of e8ae36c with an empty HOME: 4 passed and 0 failed, the change's bench at both levels included"

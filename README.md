@@ -86,7 +86,8 @@ the constraints of every mode; the flow of both levels to GDS, and change
 1's ECO stage at each level; every sign-off item of both changed levels
 but the `tool:` rows above; the project checks on the changed databases;
 the hand-off views with an early (hold) and a late (setup) timing model
-for every mode and corner.
+for every mode and corner, both judged by the model check; CI (`.ci/run`
+from a fresh clone with an empty HOME, run ci-11 at `e8ae36c`: 4 passed).
 
 Open:
 
@@ -98,9 +99,6 @@ Open:
 * Release 1.0's own sign-off (`make signoff-1.0`) was not run again on the
   databases that release 1.1's run built; its figures are those of runs
   tile-14 and top-21.
-* CI (`.ci/run` from a fresh clone with an empty HOME) was last run on
-  `9b939d2` (run ci-10) and not on release 1.1's commits, which add the
-  change's bench at both levels to `make test`.
 
 ## Using it
 
