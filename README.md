@@ -20,8 +20,9 @@ buffers in the bands above and below the tiles. Change 1 moved no cell.
 **The block is not signed off.** Release 1.1 is release 1.0 with change 1,
 the tile register `CONTROL` (bit `MINIMAL_ONLY` holds a tile to minimal
 routes), made by ECO stages on release 1.0's final databases
-(`doc/spec.rst`, section Releases). Both changed levels are open on `tool:`
-rows of `signoff/pending` alone, and the project checks pass. Figures below
+(`doc/spec.rst`, section Releases). Both changed levels are open only on
+`tool:` rows of `signoff/pending` (the top's levels item through the
+tile's), and the project checks pass. Figures below
 come from runs tile-15 and top-22 at `a879d42`, and from the release runs,
 the syndrome check and the hand-off at `7a52284` (`runs/change1.rst`).
 
@@ -96,6 +97,9 @@ Open:
 * The margins are thin: hold at FF +0.9 ps (capture) on
   `xbar0_req_ready[2]` into u_tile0, setup at SS +3.8 ps in both shift
   modes on `test_shift_phase`, and +4.0 ps of hold at FF inside the tile.
+* Release 1.1 was built from an empty `build/` in two invocations, `make
+  tile-final` at `0df8e18` and `make signoff` at `a879d42`, which differ in
+  no input of release 1.0's tile, not in one `make signoff` at one commit.
 * Release 1.0's own sign-off (`make signoff-1.0`) was not run again on the
   databases that release 1.1's run built; its figures are those of runs
   tile-14 and top-21.
