@@ -84,7 +84,8 @@
       "+test=routes",
       "+test=stall",
       "+test=long_counts",
-      "+test=test_exit"
+      "+test=test_exit",
+      "+test=control"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,6 +66,7 @@ package rip_group_model_pkg;
     int            apb_tile;
     int            apb_word;
     rip_setting    apb_settings[$];
+    rip_setting    apb_controls[$];
     int            apb_transfers;
 
     function new();
@@ -346,20 +347,21 @@ package rip_group_model_pkg;
           target = TARGET_ERROR;
         else if (word_writable(word))
           target = TARGET_BROADCAST;
-        else
+        else if (word == 0)
           target = TARGET_OPEN;
       end else if (address >= 16'h8000) begin
         tile = (address - 16'h8000) >> 12;
         word = (address & 16'h0fff) >> 2;
         if (word == 0)
           target = write ? TARGET_OPEN : TARGET_TILE;
-        else if (word <= 5 || word_writable(word))
+        else if (word_writable(word))
           target = TARGET_TILE;
       end
     endfunction
 
     function bit word_writable(int word);
-      return (word >= 1 && word <= 5) || (word >= 16'h100 && word < 16'h100 + (1 << address_bits));
+      return (word >= 1 && word <= CONTROL_WORD)
+             || (word >= 16'h100 && word < 16'h100 + (1 << address_bits));
     endfunction
 
     function bit overlaps_reset(int first, int last, output bit certain);
@@ -389,6 +391,7 @@ package rip_group_model_pkg;
       apb_data = data;
       apb_start = cycle;
       apb_settings.delete();
+      apb_controls.delete();
       decode(address, write, apb_target, apb_tile, apb_word);
       if (!write)
         return;
@@ -402,15 +405,27 @@ package rip_group_model_pkg;
           apb_settings.push_back(common.threshold);
         end
         TARGET_TILE, TARGET_BROADCAST:
-          if (apb_word >= 16'h100)
-            foreach (tiles[t])
-              if (apb_target == TARGET_BROADCAST || t == apb_tile) begin
+          foreach (tiles[t])
+            if (apb_target == TARGET_BROADCAST || t == apb_tile) begin
+              if (apb_word >= 16'h100) begin
                 setting = tiles[t].route[apb_word - 16'h100];
                 setting.write(data & 255, cycle);
                 apb_settings.push_back(setting);
-              end
+              end else if (apb_word == CONTROL_WORD)
+                apb_controls.push_back(tiles[t].control);
+            end
         default: ;
       endcase
+    endfunction
+
+    // A CONTROL write opens its window at the access phase, since heads
+    // presented before it must still take the old value.
+    function void apb_access(int cycle);
+      foreach (apb_controls[s]) begin
+        apb_controls[s].write(apb_data & 1, cycle);
+        apb_settings.push_back(apb_controls[s]);
+      end
+      apb_controls.delete();
     endfunction
 
     function void apb_end(int cycle, logic [31:0] read_data, bit slave_error);
@@ -514,7 +529,9 @@ package rip_group_model_pkg;
             if (read_data[31:16] != 0 || int'(read_data) < low || int'(read_data) > high)
               error(cycle, $sformatf("%s: tile %0d register %0d read %0d, expected %0d to %0d",
                                      name, apb_tile, apb_word, read_data, low, high));
-          end else
+          end else if (apb_word == CONTROL_WORD)
+            check_setting(cycle, tile.control, read_data, name);
+          else
             check_setting(cycle, tile.route[apb_word - 16'h100], read_data, name);
         end
         default: ;

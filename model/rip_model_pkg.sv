@@ -7,7 +7,8 @@ package rip_model_pkg;
   localparam int COUNT_CEILING = 1023;
   localparam int COUNT_SHOWN = 63;
   localparam int MAX_ROUTE_ENTRIES = 256;
-  localparam logic [31:0] ID_VALUE = 32'h5249_5001;
+  localparam logic [31:0] ID_VALUE = 32'h5249_5002;
+  localparam int CONTROL_WORD = 6;
 
   // flit timing, in cycles after the link cycle
   localparam int BODY_REQUEST = 3;
@@ -60,6 +61,7 @@ package rip_model_pkg;
     int phase;
     int entry;
     bit eligible;
+    bit nonmin_without_control;
   } route_option_t;
 
   typedef struct {
@@ -67,6 +69,7 @@ package rip_model_pkg;
     int destination;
     bit nonmin;
     bit eligible;
+    bit nonmin_without_control;
   } head_record_t;
 
   function automatic logic [31:0] flit_crc(logic [1:0] vc, logic head, logic tail,

@@ -43,6 +43,7 @@ package rip_tile_model_pkg;
     int          address_bits;
     rip_common   common;
     rip_setting  route[MAX_ROUTE_ENTRIES];
+    rip_setting  control;
 
     tile_state_t state;
     int          stop_cycle;
@@ -88,6 +89,7 @@ package rip_tile_model_pkg;
       address_bits = 7;
       for (int e = 0; e < MAX_ROUTE_ENTRIES; e++)
         route[e] = new(0);
+      control = new(0);
       crc_errors = new();
       overruns = new();
       discards = new();
@@ -148,7 +150,9 @@ package rip_tile_model_pkg;
 
     // resets
 
+    // CONTROL may clear in any cycle of rst_n, and is 0 once it has ended
     function void stop(int cycle);
+      control.write(0, cycle);
       if (state == TILE_RUN) begin
         state = TILE_STOPPING;
         stop_cycle = cycle;
@@ -159,6 +163,7 @@ package rip_tile_model_pkg;
     endfunction
 
     function void release_reset(int cycle);
+      control.settle(cycle);
       if (state == TILE_STOPPING)
         enter_reset(cycle);
       state = TILE_STARTING;
@@ -335,6 +340,7 @@ package rip_tile_model_pkg;
       int candidates[$];
       int adaptive_values[$];
       int threshold_values[$];
+      int control_values[$];
       int read_cycle;
       int count_cycle;
       int select_cycle;
@@ -353,6 +359,9 @@ package rip_tile_model_pkg;
       index_mask = (1 << address_bits) - 1;
       common.adaptive.possible(select_cycle, adaptive_values);
       common.threshold.possible(select_cycle, threshold_values);
+
+      // the window of a CONTROL write is kept in link cycles
+      control.possible(packet.link_cycle, control_values);
 
       foreach (minimal[m]) begin
         foreach (phases[p]) begin
@@ -382,19 +391,21 @@ package rip_tile_model_pkg;
                   congested_values.push_back(0);
                   congested_values.push_back(1);
                 end
-                foreach (congested_values[g]) begin
-                  option.minport = minimal[m].minport;
-                  option.miss = minimal[m].miss;
-                  option.phase = phases[p];
-                  option.entry = minimal[m].entry;
-                  option.eligible = adaptive_values[a][0] && min_valid && min_adaptive
-                                    && cand_valid && cand_port != minimal[m].minport;
-                  option.nonmin = adaptive_values[a][0] && min_valid && min_adaptive
-                                  && cand_valid && cand_port != minimal[m].minport
-                                  && congested_values[g];
-                  option.port = option.nonmin ? cand_port : minimal[m].minport;
-                  add_option(packet, option);
-                end
+                foreach (congested_values[g])
+                  foreach (control_values[h]) begin
+                    bit usable;
+                    usable = adaptive_values[a][0] && min_valid && min_adaptive && cand_valid
+                             && cand_port != minimal[m].minport;
+                    option.minport = minimal[m].minport;
+                    option.miss = minimal[m].miss;
+                    option.phase = phases[p];
+                    option.entry = minimal[m].entry;
+                    option.nonmin_without_control = usable && congested_values[g];
+                    option.eligible = usable && !control_values[h][0];
+                    option.nonmin = option.nonmin_without_control && !control_values[h][0];
+                    option.port = option.nonmin ? cand_port : minimal[m].minport;
+                    add_option(packet, option);
+                  end
               end
         end
       end
@@ -495,8 +506,11 @@ package rip_tile_model_pkg;
           record.destination = entry.packet.destination;
           record.nonmin = nonmin;
           record.eligible = 1;
-          foreach (entry.packet.options[o])
+          record.nonmin_without_control = 1;
+          foreach (entry.packet.options[o]) begin
             record.eligible &= entry.packet.options[o].eligible;
+            record.nonmin_without_control &= entry.packet.options[o].nonmin_without_control;
+          end
           head_log.push_back(record);
         end
       end else if (!entry.packet.route_known() || entry.packet.options[0].port != port

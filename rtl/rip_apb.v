@@ -22,7 +22,7 @@ module rip_apb #(
   input  wire [9:0]  read_count
 );
 
-  localparam [31:0] ID = 32'h52495001;
+  localparam [31:0] ID = 32'h52495002;
 
   wire        apb_running;
   wire        ack_sync;
@@ -120,7 +120,7 @@ module rip_apb #(
   // address decode
   wire [9:0] word = command_addr[11:2];
   wire aligned = (command_addr[1:0] == 2'b00);
-  wire word_valid = (word <= 10'h005) || ((word >= 10'h100) && (word < 10'h100 + ROUTE_TABLE_DEPTH));
+  wire word_valid = (word <= 10'h006) || ((word >= 10'h100) && (word < 10'h100 + ROUTE_TABLE_DEPTH));
   wire id_hit = (command_addr[15:2] == 14'h0000);
   wire adaptive_hit = (command_addr[15:2] == 14'h0001);
   wire threshold_hit = (command_addr[15:2] == 14'h0002);

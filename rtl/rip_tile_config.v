@@ -28,8 +28,11 @@ module rip_tile_config #(
   localparam [9:0] ROUTE_BASE = 10'h100;
 
   // configuration copy
+  // the tile's copy of adaptive is cleared while minimal_only is set, so that
+  // every head takes its minimal route and no nonminimal decision is counted
   reg        request;
   reg [22:0] command;
+  reg        minimal_only;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -39,7 +42,7 @@ module rip_tile_config #(
     end else begin
       request <= cfg_request[0];
       threshold <= cfg_threshold;
-      adaptive <= cfg_adaptive;
+      adaptive <= cfg_adaptive & ~minimal_only;
     end
   end
 
@@ -68,6 +71,15 @@ module rip_tile_config #(
   assign table_write = selected & write & route_hit & ~clear;
   assign table_address = offset[ADDRESS_WIDTH-1:0];
   assign table_data = data;
+
+  // control register
+  always @(posedge clk) begin
+    if (clear) begin
+      minimal_only <= 1'b0;
+    end else if (selected & write & (offset == 10'h006)) begin
+      minimal_only <= data[0];
+    end
+  end
 
   // error counts
   wire [15:0] crc_errors;
@@ -129,6 +141,7 @@ module rip_tile_config #(
       10'h003: read_data = discards;
       10'h004: read_data = route_misses;
       10'h005: read_data = nonmin_count;
+      10'h006: read_data = {15'd0, minimal_only};
       default: begin
         read_data = route_hit ? {8'd0, table_entry} : 16'd0;
         read_error = ~route_hit;

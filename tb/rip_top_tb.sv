@@ -830,6 +830,8 @@ module rip_top_tb;
       model.apb_begin(cycle, write, address, data);
     @(negedge apb_clk);
     apb_penable <= 1;
+    if (judged)
+      model.apb_access(cycle);
     waits = 0;
     forever begin
       #4.0;
@@ -1872,7 +1874,9 @@ module rip_top_tb;
     apb_transfer(0, 16'h0500, 0, read_data, slave_error);
     apb_transfer(0, 16'h2000, 0, read_data, slave_error);
     apb_transfer(0, broadcast_address(16'h100), 0, read_data, slave_error);
-    apb_transfer(0, tile_address(1, 6), 0, read_data, slave_error);
+    apb_transfer(0, tile_address(1, 7), 0, read_data, slave_error);
+    apb_transfer(1, tile_address(1, 7), 1, read_data, slave_error);
+    apb_transfer(1, broadcast_address(7), 1, read_data, slave_error);
     apb_transfer(1, tile_address(1, 16'h0ff), 1, read_data, slave_error);
     apb_transfer(0, tile_address(6, 16'h100 + (1 << address_bits)), 0, read_data, slave_error);
     apb_transfer(1, tile_address(7, 16'h3ff), 3, read_data, slave_error);
@@ -2238,6 +2242,7 @@ module rip_top_tb;
     for (int t = 0; t < TILES; t++) begin
       apb_check(tile_address(t, 1));
       apb_check(tile_address(t, 3));
+      apb_check(tile_address(t, CONTROL_WORD));
       apb_check(tile_address(t, 16'h100));
     end
 
@@ -2255,6 +2260,370 @@ module rip_top_tb;
       apb_check(count_address(k));
     apb_check(count_address(EXIT_PORT));
     model.check_delta_sum(cycle, "after the return from the test modes");
+    finish_run();
+  endtask
+
+  // minimal-only routing per tile (CONTROL)
+
+  localparam int HELD_TILE = 0;
+  localparam int SECOND_HELD_TILE = 6;
+  localparam int HOT_ENTRIES = 4;
+  localparam int HOT_BASE = 40;
+  localparam int COLD_PORTS = 16;
+  localparam int CONTROL_THRESHOLD = 20;
+  localparam int CONTROL_TAKEN = 50;
+
+  // entries below HOT_ENTRIES lead to outputs that other groups keep
+  // congested, and the others to idle outputs, which serve as candidates
+  task automatic program_control_routes(int count);
+    for (int e = 0; e < count; e++)
+      apb_write(broadcast_address(16'h100 + e), e < HOT_ENTRIES ? route_value(HOT_BASE + e, 1, 1)
+                                                                : route_value(e % COLD_PORTS, 1, 1));
+  endtask
+
+  task automatic congest(int delta, int repeats);
+    for (int c = 0; c < repeats; c++)
+      for (int k = 0; k < HOT_ENTRIES; k++)
+        others.add_delta(cycle + 2 + c, HOT_BASE + k, delta);
+    wait_cycles(repeats + 8);
+  endtask
+
+  function void start_head_logs();
+    foreach (model.tiles[t]) begin
+      model.tiles[t].log_heads = 1;
+      model.tiles[t].head_log.delete();
+    end
+  endfunction
+
+  function automatic void count_heads(int tile, output int nonmin, output int held);
+    nonmin = 0;
+    held = 0;
+    foreach (model.tiles[tile].head_log[h]) begin
+      nonmin += model.tiles[tile].head_log[h].nonmin;
+      held += model.tiles[tile].head_log[h].nonmin_without_control
+              && !model.tiles[tile].head_log[h].nonmin;
+    end
+  endfunction
+
+  // Only a head that would go nonminimal without CONTROL shows which value it
+  // took. Gives the link cycles of the first head that took the new value and
+  // of the last head before it that took the old one.
+  function automatic void control_boundary(int tile, bit value, output int first_new,
+                                           output int last_old);
+    head_record_t heads[$];
+    foreach (model.tiles[tile].head_log[h])
+      if (model.tiles[tile].head_log[h].nonmin_without_control)
+        heads.push_back(model.tiles[tile].head_log[h]);
+    heads.sort(record) with (record.link_cycle);
+    last_old = -1;
+    first_new = -1;
+    foreach (heads[h])
+      if (heads[h].nonmin != value) begin
+        if (first_new < 0)
+          first_new = heads[h].link_cycle;
+      end else begin
+        if (first_new >= 0)
+          model.error(cycle, $sformatf("tile %0d: the head of link cycle %0d took the old CONTROL after the head of cycle %0d took the new",
+                                       tile, heads[h].link_cycle, first_new));
+        last_old = heads[h].link_cycle;
+      end
+  endfunction
+
+  // The top checks the core reset after the fifth clk edge that follows the
+  // apb_clk edge sampling the access phase, and its configuration register
+  // puts the request on every cfg_in at the next edge. The tile rule then sets
+  // the first link cycle of the new value to the cycle that edge opens. A
+  // synchronizer resolves late in simulation only when the two edges coincide,
+  // and the request is then allowed one cycle later.
+  localparam int CONFIG_EDGE = 6;
+  localparam real EDGE_COINCIDENCE_NS = 0.005;
+
+  int  access_edge_cycle;
+  bit  access_edge_close;
+  bit  access_phase_seen;
+  real clk_edge_time;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge apb_clk) begin
+    if (apb_psel && apb_penable && !access_phase_seen) begin
+      access_edge_cycle = cycle;
+      access_edge_close = $realtime - clk_edge_time < EDGE_COINCIDENCE_NS
+                          || $realtime - clk_edge_time > period_ns - EDGE_COINCIDENCE_NS;
+    end
+    access_phase_seen = apb_psel && apb_penable;
+  end
+
+  // the core and counter resets end in the clk cycle before the setup phase
+  // of a CONTROL read, which must complete and read the expected value
+  task automatic release_with_read(bit core, int tile, bit expected);
+    logic [31:0] read_data;
+    bit slave_error;
+    @(posedge apb_clk);
+    #(4.9 - period_ns);
+    fork
+      begin
+        if (core)
+          core_reset_request = 0;
+        else
+          counter_reset_request = 0;
+        @(negedge clk);
+      end
+      apb_transfer(0, tile_address(tile, CONTROL_WORD), 0, read_data, slave_error);
+    join
+    if (slave_error || read_data != expected)
+      model.error(cycle, $sformatf("first access after %s: CONTROL of tile %0d read %0d with apb_pslverr %0d, expected %0d",
+                                   core ? "rst_n" : "cnt_rst_n", tile, read_data, slave_error, expected));
+  endtask
+
+  task automatic run_control();
+    logic [31:0] read_data;
+    bit slave_error;
+    bit held[TILES];
+    bit values[8] = '{0, 1, 0, 1, 0, 1, 1, 0};
+    int sharp_boundaries[2];
+    int nonmin;
+    int held_heads;
+    int fewest = -1;
+    wrck_running = 1;
+    power_up();
+    // no traffic has run since the counter reset, so every count is zero
+    model.counts_settled(cycle);
+
+    // register map, one tile and all
+    apb_check(ADDRESS_ID);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+    apb_write(tile_address(HELD_TILE, CONTROL_WORD), 32'hffff_ffff);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+    apb_write(tile_address(HELD_TILE, CONTROL_WORD), 32'hffff_fffe);
+    apb_check(tile_address(HELD_TILE, CONTROL_WORD));
+    apb_write(broadcast_address(CONTROL_WORD), 1);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+    apb_write(tile_address(SECOND_HELD_TILE, CONTROL_WORD), 0);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+    apb_write(broadcast_address(CONTROL_WORD), 32'h0000_fffe);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+    apb_transfer(0, broadcast_address(CONTROL_WORD), 0, read_data, slave_error);
+    apb_transfer(0, tile_address(2, CONTROL_WORD + 1), 0, read_data, slave_error);
+    apb_transfer(1, tile_address(2, CONTROL_WORD + 1), 1, read_data, slave_error);
+    apb_transfer(1, broadcast_address(CONTROL_WORD + 1), 1, read_data, slave_error);
+    apb_check(tile_address(2, CONTROL_WORD));
+
+    // the words beside CONTROL and the route entry at the same low offset
+    apb_write(tile_address(3, 16'h100 + CONTROL_WORD), route_value(1, 1, 1));
+    apb_write(tile_address(3, 5), 1);
+    apb_write(tile_address(3, 4), 1);
+    apb_check(tile_address(3, CONTROL_WORD));
+    apb_write(tile_address(3, CONTROL_WORD), 1);
+    apb_check(tile_address(3, 16'h100 + CONTROL_WORD));
+    apb_write(tile_address(3, 5), 0);
+    apb_write(tile_address(3, 16'h100 + CONTROL_WORD), route_value(0, 0, 0));
+    apb_check(tile_address(3, CONTROL_WORD));
+    apb_write(tile_address(3, CONTROL_WORD), 0);
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+
+    // one tile held minimal under congestion while the others adapt
+    program_control_routes(1 << address_bits);
+    apb_write(ADDRESS_ADAPTIVE, 1);
+    apb_write(ADDRESS_THRESHOLD, CONTROL_THRESHOLD);
+    congest(56, 3);
+    apb_write(tile_address(HELD_TILE, CONTROL_WORD), 1);
+    apb_write(broadcast_address(16'h100 + HOT_ENTRIES), route_value(HOT_BASE, 1, 0));
+    apb_write(broadcast_address(4), 0);
+    apb_write(broadcast_address(5), 0);
+    destinations(0, HOT_ENTRIES + 1);
+    start_head_logs();
+    grant_mode(GRANT_RANDOM, 70);
+    traffic(1, 100, 1, 4);
+    wait_cycles(600);
+    drain();
+    apb_check(ADDRESS_ADAPTIVE);
+    for (int t = 0; t < TILES; t++) begin
+      count_heads(t, nonmin, held_heads);
+      if (t == HELD_TILE && (nonmin != 0 || held_heads < CONTROL_TAKEN))
+        model.error(cycle, $sformatf("held tile %0d: %0d nonminimal heads, %0d kept minimal by CONTROL",
+                                     t, nonmin, held_heads));
+      if (t != HELD_TILE && nonmin < CONTROL_TAKEN)
+        model.error(cycle, $sformatf("tile %0d took only %0d nonminimal routes beside a held tile", t,
+                                     nonmin));
+      if (t == HELD_TILE)
+        $display("held tile %0d: %0d of %0d heads kept minimal by CONTROL", t, held_heads,
+                 model.tiles[t].head_log.size());
+      else if (fewest < 0 || nonmin < fewest)
+        fewest = nonmin;
+      apb_read(tile_address(t, 5), read_data);
+      if ((t == HELD_TILE) != (read_data == 0))
+        model.error(cycle, $sformatf("tile %0d NONMIN is %0d with CONTROL %0d", t, read_data,
+                                     t == HELD_TILE));
+      apb_read(tile_address(t, 4), read_data);
+      if (read_data == 0)
+        model.error(cycle, $sformatf("tile %0d counted no ROUTE_MISSES with CONTROL %0d", t,
+                                     t == HELD_TILE));
+    end
+    $display("every other tile took at least %0d nonminimal routes", fewest);
+    apb_write(broadcast_address(16'h100 + HOT_ENTRIES), route_value(HOT_ENTRIES, 1, 1));
+    destinations(0, HOT_ENTRIES);
+
+    // writes in mid-traffic, with a head on every link in every cycle, judged
+    // by the model against the window at the APB ports and here against the
+    // cycle at the tile's cfg_in
+    foreach (held[t])
+      held[t] = t == HELD_TILE;
+    traffic(1, 100, 1, 1);
+    grant_mode(GRANT_NOW);
+    wait_cycles(60);
+    foreach (values[w]) begin
+      bit broadcast;
+      int first_new;
+      int last_old;
+      int request_cycle;
+      int late_cycles;
+      int ready_cycle;
+      int boundary;
+      int boundary_tile;
+      int sharp_tiles;
+      broadcast = w >= 6;
+      boundary = -1;
+      sharp_tiles = 0;
+      start_head_logs();
+      wait_cycles($urandom_range(20, 5));
+      apb_write(broadcast ? broadcast_address(CONTROL_WORD) : tile_address(HELD_TILE, CONTROL_WORD),
+                values[w]);
+      request_cycle = access_edge_cycle + CONFIG_EDGE;
+      late_cycles = access_edge_close ? 1 : 0;
+      ready_cycle = model.tiles[HELD_TILE].control.last_cycle;
+      wait_cycles(40);
+      for (int t = 0; t < TILES; t++) begin
+        if (!(broadcast || t == HELD_TILE) || held[t] == values[w])
+          continue;
+        held[t] = values[w];
+        control_boundary(t, values[w], first_new, last_old);
+        if (first_new < 0) begin
+          model.error(cycle, $sformatf("tile %0d: no head took CONTROL %0d", t, values[w]));
+          continue;
+        end
+        if (first_new < request_cycle || last_old > request_cycle + late_cycles - 1)
+          model.error(cycle, $sformatf("tile %0d: CONTROL %0d from the head of link cycle %0d, last old head in cycle %0d, request on cfg_in in cycle %0d",
+                                       t, values[w], first_new, last_old, request_cycle));
+        if (last_old != first_new - 1)
+          continue;
+        sharp_boundaries[values[w]]++;
+        if (!broadcast)
+          $display("CONTROL %0d on tile %0d: request on cfg_in in cycle %0d, first head in link cycle %0d (selector cycle %0d), apb_pready %0d cycles later",
+                   values[w], t, request_cycle, first_new, first_new + SELECT_CYCLE,
+                   ready_cycle - first_new);
+        if (boundary < 0) begin
+          boundary = first_new;
+          boundary_tile = t;
+        end else if (first_new != boundary)
+          model.error(cycle, $sformatf("broadcast CONTROL reached tile %0d from link cycle %0d, tile %0d from %0d",
+                                       t, first_new, boundary_tile, boundary));
+        sharp_tiles++;
+      end
+      if (broadcast) begin
+        if (sharp_tiles == 0)
+          model.error(cycle, $sformatf("no tile met heads in adjacent link cycles at the boundary of a broadcast CONTROL %0d",
+                                       values[w]));
+        else
+          $display("broadcast CONTROL %0d on %0d tiles: request on cfg_in in cycle %0d, first head in link cycle %0d",
+                   values[w], sharp_tiles, request_cycle, boundary);
+      end
+    end
+    for (int v = 0; v < 2; v++)
+      if (sharp_boundaries[v] == 0)
+        model.error(cycle, $sformatf("no boundary of CONTROL %0d met heads in adjacent link cycles", v));
+
+    // apb_rst_n, cnt_rst_n and test_wrstn alone in mid-traffic leave CONTROL as it is
+    apb_write(tile_address(HELD_TILE, CONTROL_WORD), 1);
+    apb_write(tile_address(SECOND_HELD_TILE, CONTROL_WORD), 1);
+    grant_mode(GRANT_RANDOM, 70);
+    traffic(1, 100, 1, 4);
+    wait_cycles(100);
+
+    // apb_rst_n ends 1 ns before a falling edge of apb_clk, so that the first
+    // rising edge after it already samples the next setup phase
+    @(posedge apb_clk);
+    #4.0;
+    apb_rst_n = 0;
+    #60.0;
+    apb_rst_n = 1;
+    apb_check(tile_address(HELD_TILE, CONTROL_WORD));
+    apb_check(tile_address(SECOND_HELD_TILE, CONTROL_WORD));
+    wait_cycles(100);
+
+    // apb_rst_n in the middle of a CONTROL write leaves either value, which
+    // the read after it fixes for the model
+    fork
+      apb_transfer(1, tile_address(SECOND_HELD_TILE, CONTROL_WORD), 0, read_data, slave_error);
+      begin
+        @(posedge apb_penable);
+        #12.0;
+        apb_rst_n = 0;
+        #60.0;
+        apb_rst_n = 1;
+      end
+    join
+    apb_check(tile_address(SECOND_HELD_TILE, CONTROL_WORD));
+    apb_write(tile_address(SECOND_HELD_TILE, CONTROL_WORD), 1);
+    wait_cycles(100);
+
+    counter_reset_request = 1;
+    wait_cycles(24);
+    release_with_read(0, HELD_TILE, 1);
+    apb_check(tile_address(SECOND_HELD_TILE, CONTROL_WORD));
+    wait_cycles(200);
+    drain();
+    model.counts_settled(cycle);
+    congest(56, 3);
+    traffic(1, 100, 1, 4);
+    wait_cycles(100);
+
+    @(posedge apb_clk);
+    #1.0;
+    test_wrstn = 0;
+    #23.0;
+    test_wrstn = 1;
+    wir_shift_known = 0;
+    bypass_bit = 0;
+    bypass_known = 1;
+    wrck_select = 0;
+    apb_check(tile_address(HELD_TILE, CONTROL_WORD));
+    apb_check(tile_address(SECOND_HELD_TILE, CONTROL_WORD));
+    wait_cycles(100);
+
+    // rst_n alone in mid-traffic clears CONTROL on every tile
+    apb_write(broadcast_address(CONTROL_WORD), 1);
+    wait_cycles(100);
+    core_reset_request = 1;
+    wait_cycles(100);
+    release_with_read(1, HELD_TILE, 0);
+    wait_link_up();
+    check_tile_registers(CONTROL_WORD, CONTROL_WORD);
+
+    // the tile adapts again once the configuration is written anew
+    program_control_routes(32);
+    apb_write(ADDRESS_ADAPTIVE, 1);
+    apb_write(ADDRESS_THRESHOLD, CONTROL_THRESHOLD);
+    start_head_logs();
+    wait_cycles(400);
+    count_heads(HELD_TILE, nonmin, held_heads);
+    if (nonmin == 0)
+      model.error(cycle, $sformatf("tile %0d took no nonminimal route after rst_n", HELD_TILE));
+    drain();
+    congest(-56, 6);
+    check_tile_registers(4, CONTROL_WORD);
+
+    // heads around the threshold, with the hot counts from two below it
+    congest(CONTROL_THRESHOLD - 2, 1);
+    start_head_logs();
+    traffic(1, 5, 1, 1);
+    wait_cycles(400);
+    drain();
+    count_heads(1, nonmin, held_heads);
+    $display("tile 1: %0d of %0d heads nonminimal with counts from %0d and THRESHOLD %0d", nonmin,
+             model.tiles[1].head_log.size(), CONTROL_THRESHOLD - 2, CONTROL_THRESHOLD);
+    congest(-56, 1);
     finish_run();
   endtask
 
@@ -2326,6 +2695,7 @@ module rip_top_tb;
       "stall":     run_stall();
       "long_counts": run_long_counts();
       "test_exit": run_test_exit();
+      "control":   run_control();
       default: begin
         $display("error: unknown test %s", test_name);
         $display("BENCH FAIL");
