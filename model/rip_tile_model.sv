@@ -268,6 +268,15 @@ package rip_tile_model_pkg;
       vc = flit.vc;
       bad = flit_crc(flit.vc, flit.head, flit.tail, flit.data) != flit.crc;
 
+      // a CRC that matches with the vc field alone changed gives the VC of the credit
+      if (bad) begin
+        for (int flip = 1; flip < 4; flip++) begin
+          if (flit_crc(flit.vc ^ 2'(flip), flit.head, flit.tail, flit.data) == flit.crc)
+            vc = flit.vc ^ 2'(flip);
+        end
+        flit.vc = 2'(vc);
+      end
+
       if (buffer[vc].size() >= ENTRIES) begin
         overruns.add(cycle);
         if (bad)

@@ -1,7 +1,8 @@
 module rip_crc32 (
   input  wire [131:0] message,
   input  wire [31:0]  received,
-  output wire [31:0]  syndrome
+  output wire [31:0]  syndrome,
+  output wire [1:0]   vc_flip
 );
 
   localparam MESSAGE_WIDTH = 132;
@@ -42,13 +43,30 @@ module rip_crc32 (
 
   localparam [32*TERM_WIDTH-1:0] MASKS = remainder_masks(MESSAGE_WIDTH);
 
+  wire [31:0] vc_syndrome_low;
+  wire [31:0] vc_syndrome_high;
+
   genvar i;
   generate
     for (i = 0; i < 32; i = i + 1) begin : remainder_bit
       localparam [TERM_WIDTH-1:0] MASK = MASKS[i*TERM_WIDTH +: TERM_WIDTH];
 
       assign syndrome[i] = ^({1'b1, message} & MASK) ^ received[i];
+      assign vc_syndrome_low[i] = MASK[MESSAGE_WIDTH-2];
+      assign vc_syndrome_high[i] = MASK[MESSAGE_WIDTH-1];
     end
   endgenerate
+
+  // changed vc field
+  // The two leading message bits are the vc field, so an error in that field
+  // alone leaves one of three syndromes and names the bits that flipped.
+  wire low_only;
+  wire high_only;
+  wire both;
+
+  assign low_only = syndrome == vc_syndrome_low;
+  assign high_only = syndrome == vc_syndrome_high;
+  assign both = syndrome == (vc_syndrome_low ^ vc_syndrome_high);
+  assign vc_flip = {high_only | both, low_only | both};
 
 endmodule

@@ -96,6 +96,24 @@ module rip_tile_buffer #(
   wire [12*128-1:0] entry_data;
   wire [12*13-1:0]  entry_route;
 
+  // crc syndrome and buffer vc
+  // A flit whose syndrome shows an error in its vc field alone is buffered on
+  // the VC that the CRC gives, so that its credit returns on the VC that the
+  // PCS spent it on.
+  wire [31:0] syndrome_next;
+  reg  [31:0] syndrome;
+  wire [1:0]  vc_flip;
+  wire [1:0]  buffer_vc;
+
+  rip_crc32 u_crc (
+    .message  ({flit_vc, flit_head, flit_tail, flit_data}),
+    .received (flit_crc),
+    .syndrome (syndrome_next),
+    .vc_flip  (vc_flip)
+  );
+
+  assign buffer_vc = flit_vc ^ vc_flip;
+
   // accept or drop
   wire       vc_full;
   wire [1:0] slot;
@@ -104,15 +122,15 @@ module rip_tile_buffer #(
   wire [3:0] write_entry;
   wire [11:0] entry_write;
 
-  assign vc_full = &entry_valid[3*flit_vc +: 3];
-  assign slot = write_slot[flit_vc];
+  assign vc_full = &entry_valid[3*buffer_vc +: 3];
+  assign slot = write_slot[buffer_vc];
   assign accept = flit_valid & ~vc_full;
-  assign flit_discard = ~flit_head & ~vc_open[flit_vc];
+  assign flit_discard = ~flit_head & ~vc_open[buffer_vc];
 
   assign overrun = flit_valid & vc_full;
   assign discard = accept & flit_discard;
   assign head_write = accept & flit_head;
-  assign write_entry = {1'b0, flit_vc, 1'b0} + {2'b00, flit_vc} + {2'b00, slot};
+  assign write_entry = {1'b0, buffer_vc, 1'b0} + {2'b00, buffer_vc} + {2'b00, slot};
   assign head_entry = write_entry;
   assign head_destination = flit_data[ADDRESS_WIDTH-1:0];
 
@@ -124,7 +142,7 @@ module rip_tile_buffer #(
       if (clear) begin
         vc_open[v] <= 1'b0;
         write_slot[v] <= 2'd0;
-      end else if (flit_valid & (flit_vc == v[1:0])) begin
+      end else if (flit_valid & (buffer_vc == v[1:0])) begin
         if (flit_head) begin
           vc_open[v] <= ~vc_full & ~flit_tail;
         end else begin
@@ -138,17 +156,9 @@ module rip_tile_buffer #(
   end
 
   // crc stage 1
-  wire [31:0] syndrome_next;
-  reg  [31:0] syndrome;
   reg         check_valid;
   reg  [3:0]  check_entry;
   wire        mismatch;
-
-  rip_crc32 u_crc (
-    .message  ({flit_vc, flit_head, flit_tail, flit_data}),
-    .received (flit_crc),
-    .syndrome (syndrome_next)
-  );
 
   always @(posedge clk) begin
     syndrome <= syndrome_next;
@@ -187,7 +197,7 @@ module rip_tile_buffer #(
       reg          nonmin;
       reg  [5:0]   minimal;
 
-      assign entry_write[k] = accept & (flit_vc == ENTRY_VC[1:0]) & (slot == ENTRY_SLOT[1:0]);
+      assign entry_write[k] = accept & (buffer_vc == ENTRY_VC[1:0]) & (slot == ENTRY_SLOT[1:0]);
       assign releasing = release_vc[ENTRY_VC] & (read_slot[ENTRY_VC] == ENTRY_SLOT[1:0]);
 
       rip_clock_gate u_gate (
