@@ -25,7 +25,6 @@ RTL := $(wildcard rtl/*.v)
 TILE_VIEWS := $(TILE)/rip_tile.lef $(TILE)/rip_tile_slow.lib $(TILE)/rip_tile_typical.lib $(TILE)/rip_tile_fast.lib
 
 include eco.mk
-include change1.mk
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-views tile-timing tile-congestion tile-check tile-early tile-image
 .PHONY: top top-synth top-floorplan top-place top-timing top-congestion top-check top-early top-image top-bumps top-scan-report ci clean-flow
@@ -124,7 +123,7 @@ clean-flow:
 
 # clock tree, routing and sign-off
 .PHONY: tile-cts tile-grt tile-route tile-finish top-cts top-grt top-route top-finish tile-final-image
-.PHONY: signoff-1.0 signoff-tile signoff-tile-shift signoff-top signoff-top-shift
+.PHONY: signoff signoff-tile signoff-tile-shift signoff-top signoff-top-shift
 
 tile-cts: $(TILE)/4_cts.odb
 
@@ -206,11 +205,11 @@ FINAL_CHECKS := CHECK_STAGE=6_final \
 	CHECK_TILE_ODB=$(TILE_ECO)/6_final.odb CHECK_TOP_ODB=$(TOP_ECO)/6_final.odb \
 	CHECK_TILE_SPEF_SLOW=build/signoff_tile/parasitics/SS.spef CHECK_TILE_SPEF_FAST=build/signoff_tile/parasitics/FF.spef
 
-# release 1.0 sign-off
+# sign-off of both levels and both workloads, then the project checks
 # a failing run does not stop the others, and the verdicts are collected at the end
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 6
-signoff-1.0: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
+signoff: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 	$(MAKE) --no-print-directory signoff-tile SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory signoff-tile-shift SIGNOFF_JOBS=$(TILE_SIGNOFF_JOBS) & \
 	$(MAKE) --no-print-directory top-final; \

@@ -1,9 +1,9 @@
 # hand-off inputs
-# release 1.1: the databases of change 1 and their sign-off parasitics
-HANDOFF_TOP_DB ?= $(CHANGE1_TOP)
-HANDOFF_TILE_DB ?= $(CHANGE1_TILE)
-HANDOFF_TOP_RC ?= build/signoff_top_change1/parasitics
-HANDOFF_TILE_RC ?= build/signoff_tile_change1/parasitics
+# the final databases and their sign-off parasitics
+HANDOFF_TOP_DB ?= $(TOP_ECO)
+HANDOFF_TILE_DB ?= $(TILE_ECO)
+HANDOFF_TOP_RC ?= build/signoff_top/parasitics
+HANDOFF_TILE_RC ?= build/signoff_tile/parasitics
 HANDOFF_BUMPS ?= flow/rip_top/power_sources.toml
 HANDOFF_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 STA ?= sta

@@ -10,8 +10,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # scan enable
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  # held low at sign-off only, so that the flow's hold repair also sees the shift paths
+# held low at sign-off only, so that the flow's hold repair also sees the shift paths,
+# and not in capture, where its fall into the first capture pulse is timed
+if {[info exists ::env(SIGNOFF_MODE)] && ![info exists scan_enable_falls]} {
   set_case_analysis 0 [get_ports test_se]
 }
 

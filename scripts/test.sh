@@ -9,12 +9,6 @@ tile_job=$!
 signoff run signoff/rip_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/top_function > build/ci/top_function.log 2>&1 &
 top_job=$!
 
-# change 1 on its patched copy
-(make --no-print-directory change1-src > build/ci/change1_src.log 2>&1 \
-  && signoff run signoff/rip_tile_change1.toml --only lock,design,bench -j 2 --out build/ci/change1_tile_function > build/ci/change1_tile_function.log 2>&1 \
-  && signoff run signoff/rip_top_change1.toml --only lock,design,bench -j 2 --out build/ci/change1_top_function > build/ci/change1_top_function.log 2>&1) &
-change1_job=$!
-
 make --no-print-directory ci NUM_CORES=8
 flow_status=$?
 
@@ -22,17 +16,15 @@ wait $tile_job
 tile_status=$?
 wait $top_job
 top_status=$?
-wait $change1_job
-change1_status=$?
 
-for log in build/ci/tile_function.log build/ci/top_function.log build/ci/change1_tile_function.log build/ci/change1_top_function.log; do
+for log in build/ci/tile_function.log build/ci/top_function.log; do
   echo "== $log"
   grep -E "^(PASS|FAIL|OPEN|N/A)|^ +(fail|note)|^figures|^SIGNOFF" $log
 done
 
 passed=0
 failed=0
-for result in "flow:$flow_status" "tile_function:$tile_status" "top_function:$top_status" "change1_function:$change1_status"; do
+for result in "flow:$flow_status" "tile_function:$tile_status" "top_function:$top_status"; do
   if [ "${result##*:}" -eq 0 ]; then
     passed=$((passed + 1))
   else
