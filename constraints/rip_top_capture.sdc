@@ -36,11 +36,13 @@ proc hold_register {pattern value} {
 }
 
 # capture
-# the WIR holds CAPTURE, the scan enable is low and the mux gives the APB registers the gated core clock
+# the WIR holds CAPTURE and the mux gives the APB registers the gated core clock
+# scan enable is left free: it falls at the edge that opens the clock gates, so its fall
+# must reach every scan flop and clock gate within one core period, before the first
+# capture pulse
 hold_register {u_clkctl.mode[0]*} 0
 hold_register {u_clkctl.mode[1]*} 1
 hold_register u_clkctl.test_clock_select* 1
-hold_register u_clkctl.scan_enable* 0
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -7,7 +7,7 @@ package rip_model_pkg;
   localparam int COUNT_CEILING = 1023;
   localparam int COUNT_SHOWN = 63;
   localparam int MAX_ROUTE_ENTRIES = 256;
-  localparam logic [31:0] ID_VALUE = 32'h5249_5002;
+  localparam logic [31:0] ID_VALUE = 32'h5249_5003;
   localparam int CONTROL_WORD = 6;
 
   // flit timing, in cycles after the link cycle

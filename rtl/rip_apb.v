@@ -22,7 +22,7 @@ module rip_apb #(
   input  wire [9:0]  read_count
 );
 
-  localparam [31:0] ID = 32'h52495002;
+  localparam [31:0] ID = 32'h52495003;
 
   wire        apb_running;
   wire        ack_sync;
