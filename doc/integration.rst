@@ -236,11 +236,11 @@ Port budgets
 
 The budgets below are the external delays of the block's constraints
 (``constraints/rip_top_MODE.sdc``), with the driver and load settings that
-sign-off uses (``signoff/rip_top_setup.toml``). Each budget is the time that
-the outside may take of the cycle, counted from the mean clock arrival at the
-block's port registers of the named clock. Every minimum delay is 0, inputs
-are driven by a BUFx2_ASAP7_75t_R, and outputs see 4 fF (10 fF on the
-exchange).
+sign-off uses (``signoff/rip_top.toml`` and the limits file that it includes,
+``signoff/rip_top.limits.toml``). Each budget is the time that the outside may
+take of the cycle, counted from the mean clock arrival at the block's port
+registers of the named clock. Every minimum delay is 0, inputs are driven by a
+BUFx2_ASAP7_75t_R, and outputs see 4 fF (10 fF on the exchange).
 
 .. table:: External delay by mode
 
@@ -296,7 +296,8 @@ register are:
    000           FUNC, the value after ``test_wrstn``
    101           SHIFT with STAGGER, the tile pairs on phases 0 to 3
    001           SHIFT with STAGGER clear, every tile on phase 0
-   010           CAPTURE, each update opens every clock gate for two ``clk`` cycles
+   010           CAPTURE, each update of CAPTURE, the one that loads it
+                 included, opens every clock gate for exactly two ``clk`` cycles
    ============= ================================================================
 
 .. table:: Scan chains

@@ -179,15 +179,19 @@ Buffering and errors
 --------------------
 
 Each tile buffers three flits per VC. A flit arriving on a VC with no free
-entry is dropped and counted in ``OVERRUNS``. No credit is returned for it,
-because the PCS spent its credit on another VC. A corrupt ``vc`` field can
-therefore move a credit from one VC to another, and the link stays in that
-state until the next ``rst_n``. The tile never overwrites a buffered flit.
+entry is dropped and counted in ``OVERRUNS``. An entry whose credit is high in
+cycle *n* is free for a flit presented in cycle *n*\ -1 or later. No credit is
+returned for it, because the PCS spent its credit on another VC. A corrupt
+``vc`` field can therefore move a credit from one VC to another, and the link
+stays in that state until the next ``rst_n``. The tile never overwrites a
+buffered flit.
 
 A VC is open at the input from an accepted head without tail to the next
 accepted tail. A body or tail flit that arrives on a VC that is not open is
 discarded. It is counted in ``DISCARDS``, makes no request and no event, and
-frees its entry, with its credit, once it reaches the front of its VC. All
+frees its entry, with its credit, once it reaches the front of its VC (the
+credit is high in cycle 3 after the flit was presented or in the cycle after
+the credit of the flit ahead of it on its VC, whichever is later). All
 following non-head flits of that VC are discarded in the same way up to the
 next head. A head that is dropped as an overrun closes the VC at the input, so
 its body flits are discarded too.
@@ -223,7 +227,8 @@ The LFSR is 16 bits wide and advances every cycle while the tile runs, as
 reset value is ``16'hACE1 ^ {tile_id, 13'b0}``. The candidate index is taken
 from the LFSR value in the cycle in which the head is in the link input
 register, and the counts from the value of ``cnt_in`` in that same cycle. The
-LFSR holds its reset value until ``link_up`` rises.
+LFSR holds its reset value through the first cycle in which ``link_up`` is
+high and advances from the end of that cycle.
 
 A route table write and a head's read of the same entry in the same cycle are
 not ordered. The head gets either the old or the new entry, never a mix of
@@ -264,15 +269,15 @@ from new on every link. A head is counted in ``NONMIN`` at the end of its
 selector cycle, so after a write of 1 the head presented in cycle *t*\ -1 can
 still be counted, at the end of cycle *t*\ +2.
 
-At the APB ports a write to ``ADAPTIVE``, ``THRESHOLD`` or ``CONTROL`` takes
-effect within a window, because the transfer is carried into ``clk`` and its
-completion back into ``apb_clk`` through synchronizers. Heads presented on a
-link after the ``apb_clk`` edge that completes the write (``apb_pready``
-high) are routed with the new value, and heads presented before its access
-phase with the old one. A head presented in between may take either value.
-The new value takes effect in one ``clk`` cycle, the same on every link that
-the write reaches, so once a head takes it every head presented later on any
-of those links takes it as well.
+At the APB ports a write to ``ADAPTIVE``, ``THRESHOLD``, ``CONTROL`` or a
+``ROUTE`` entry takes effect within a window, because the transfer is carried
+into ``clk`` and its completion back into ``apb_clk`` through synchronizers.
+Heads presented on a link after the ``apb_clk`` edge that completes the write
+(``apb_pready`` high) are routed with the new value, and heads presented before
+its access phase with the old one. A head presented in between may take either
+value. The new value takes effect in one ``clk`` cycle, the same on every link
+that the write reaches, so once a head takes it every head presented later on
+any of those links takes it as well.
 
 
 Crossbar requests and grants
@@ -353,12 +358,12 @@ cycle after its flit is on the crossbar ports.
 A packet is closed, and its departure is due, when one of these leaves the
 tile: its tail, or the next head on its VC (the packet lost its tail). A
 one-flit head that follows a packet with a lost tail closes two packets at
-once. Due departures go to the event register one per cycle, in order,
-directly when nothing waits and otherwise through a queue of four entries. The
-queue cannot overflow. A flit closes two packets only when its VC has an open
-packet, and at most four VCs have one, so the backlog never exceeds four.
-Every reported arrival is matched by exactly one reported departure of the
-same port.
+once. Due departures go to the event register one per cycle, in order, the
+older packet first when one flit closes two, directly when nothing waits and
+otherwise through a queue of four entries. The queue cannot overflow. A flit
+closes two packets only when its VC has an open packet, and at most four VCs
+have one, so the backlog never exceeds four. Every reported arrival is matched
+by exactly one reported departure of the same port.
 
 An event register that loads at edge *e* reaches the top event register at
 *e*\ +1, the own delta register (on ``xchg_delta_out``) at *e*\ +2, the
@@ -409,7 +414,9 @@ and have no effect. So does a tile read that is not answered within seven
 so this time-out guards against a fault and is not reached in operation. A
 write to a read-only register completes without error and has no effect. Every
 transfer is carried into the ``clk`` domain and back, and takes four wait
-states at 100 MHz.
+states at 100 MHz. An APB read returns the value that the register holds in
+one ``clk`` cycle between the ``apb_clk`` edge that samples its access phase
+and the edge that completes it.
 
 .. table:: Top registers
 
@@ -501,32 +508,41 @@ synchronously, except for the wrapper instruction register, which
                   reset came may or may not take effect, but never in part.
                   The configuration registers, ``CONTROL`` included, keep
                   their values.
-   test_wrstn     The instruction register is set to FUNC without a
-                  ``test_wrck`` edge, and the bypass register clears. The block
-                  returns to functional clocks within four ``clk`` cycles.
+   test_wrstn     Both stages of the instruction register are set to FUNC
+                  (000) without a ``test_wrck`` edge, and the bypass register
+                  clears. The block returns to functional clocks within four
+                  ``clk`` cycles.
                   The configuration registers, ``CONTROL`` included, keep
                   their values.
    ============== ================================================================
 
-``cnt_rst_n`` acts three ``clk`` edges after its pin and must be held low for
+``cnt_rst_n`` reaches its reset register at the third ``clk`` edge after its
+pin, so the registers that it clears are cleared from the fourth edge after it
+falls and load again at the fourth edge after it rises. It must be held low for
 at least four cycles. ``rst_n`` must be held low for at least 64 ``clk``
 cycles. The tiles see it three ``clk`` edges after the pin, through a two-stage
-synchronizer and a register. The drain ends within 40 cycles of the tiles
-seeing the reset, and its last departure reaches ``xchg_delta_out`` within two
-more. A flit presented on a link while ``link{i}_up`` is low is ignored. A flit
-that is already in the link input register when the tile first sees the reset
-is accepted and drained. A grant made in the first cycle of the reset is still
-honoured with its flit, and its credit is returned while ``link{i}_up`` is low.
-The PCS ignores credits while ``link{i}_up`` is low. After ``rst_n`` rises,
-``link{i}_up`` rises within eight cycles and ``link{i}_credit`` is 4'b1111 in
-the first three cycles in which ``link{i}_up`` is high. A flit may then be
-presented in the cycle after the first credit.
+synchronizer and a register. In the cycle that this edge opens, ``link{i}_up``
+and ``xbar{i}_req_valid`` keep their values, a flit presented on the link is
+ignored and a grant is honoured. Both are low from the next cycle. The drain
+ends within 40 cycles of the tiles seeing the reset, and its last departure
+reaches ``xchg_delta_out`` within two more. A flit presented on a link while
+``link{i}_up`` is low is ignored. A flit that is already in the link input
+register when the tile first sees the reset is accepted and drained. A grant
+made in the first cycle of the reset is still honoured with its flit, and its
+credit is returned while ``link{i}_up`` is low. The PCS ignores credits while
+``link{i}_up`` is low. After ``rst_n`` rises, ``link{i}_up`` rises within eight
+cycles and ``link{i}_credit`` is 4'b1111 in the first three cycles in which
+``link{i}_up`` is high. A flit may then be presented in the cycle after the
+first credit.
 
 At power-up ``cnt_rst_n`` and ``rst_n`` are asserted together and held for at
 least 64 cycles with ``clk`` running, so that departures of the drain from a
 random start are cleared by ``cnt_rst_n``. The WIR has no other reset, and
 ``test_wrstn`` must therefore be asserted at power-up as well. It needs no
-``test_wrck`` edge.
+``test_wrck`` edge. It must be low over at least three rising edges of ``clk``
+with ``clk`` running, because the clock control takes it through a
+synchronizer on ``clk`` and otherwise keeps its power-up mode, which can hold
+every clock of the group stopped.
 
 The ``clk`` side of the APB interface checks the core reset once for each
 transfer, as it stands after the fifth ``clk`` edge that follows the
@@ -542,10 +558,14 @@ check reads the register that also resets the tiles, which is released three
    ================================================ ===========================
    access phase sampled                             outcome
    ================================================ ===========================
-   after ``rst_n`` rises                            completes normally
-   at most four ``clk`` cycles before the rise      either outcome
-   more than four ``clk`` cycles before the rise,   ``apb_pslverr``, no effect
-   with the reset asserted
+   after ``rst_n`` rises, or before it with at      completes normally
+   most one ``clk`` edge between the sample and
+   the rise
+   before the rise, with two or three ``clk``       either outcome
+   edges between the sample and the rise
+   before the rise, with four or more ``clk``       ``apb_pslverr``, no effect
+   edges between the sample and the rise and the
+   reset asserted
    ================================================ ===========================
 
 At 100 MHz at most one ``apb_clk`` edge falls in the window of either outcome.
@@ -584,8 +604,9 @@ The wrapper instruction register (WIR) is three bits wide and shifts from
    ========== ======== ==========================================================
    00, 11     FUNC     functional clocks, scan enable low
    01         SHIFT    scan enable high, shift periods while ``test_scan_run``
-   10         CAPTURE  scan enable low, each update opens every clock gate for
-                       exactly two ``clk`` cycles
+   10         CAPTURE  scan enable low, each update of CAPTURE, the one that
+                       loads it included, opens every clock gate for exactly
+                       two ``clk`` cycles
    ========== ======== ==========================================================
 
 WIR[2] is STAGGER. It has effect only with SHIFT.
@@ -594,8 +615,9 @@ With ``test_selectwir`` high the WIR shift stage captures the current
 instruction on ``test_capturewr``, shifts on ``test_shiftwr`` and is copied
 into the update stage on ``test_updatewr``, all on the rising edge of
 ``test_wrck``. With ``test_selectwir`` low the one-bit bypass register sits
-between ``test_wsi`` and ``test_wso``. ``test_wso`` is the WIR's bit 0 or the
-bypass register.
+between ``test_wsi`` and ``test_wso``. It shifts on ``test_shiftwr`` and holds
+its value on ``test_capturewr`` and ``test_updatewr``. ``test_wso`` is the
+WIR's bit 0 or the bypass register.
 
 Shift
 ~~~~~

@@ -284,15 +284,16 @@ passed it. The tiles drain the packets that the scan data describes, and each
 drained packet leaves as a departure on ``xchg_delta_out``, which every other
 group would add to its counters. The tiles see ``rst_n`` three edges after
 the pin, the drain ends within 40 cycles, and its last departure reaches
-``xchg_delta_out`` two cycles later, 45 cycles after the pin. ``cnt_rst_n``
-acts three edges after its own pin, so a release 48 cycles after ``rst_n``
-fell leaves six cycles of margin. ``cnt_rst_n`` must not be released after
-``rst_n``, because the counters lose the events of packets that arrive while
-they are held. The two may be released together, as at power-up.
+``xchg_delta_out`` two cycles later, 45 cycles after the pin. The registers
+that ``cnt_rst_n`` clears load again at the fourth edge after its own pin
+rises, so a release 48 cycles after ``rst_n`` fell leaves seven cycles of
+margin. ``cnt_rst_n`` must not be released after ``rst_n``, because the
+counters lose the events of packets that arrive while they are held. The two
+may be released together, as at power-up.
 
-A delta that other groups present in the first two cycles after
-``cnt_rst_n`` rises is lost, since the ``xchg_delta_in`` register is held
-until the reset stops acting at the third edge. In the chip every group
+A delta that other groups present in the cycle in which ``cnt_rst_n`` rises, or
+in either of the next two cycles, is lost, since the ``xchg_delta_in`` register
+is held clear up to the third edge after the rise. In the chip every group
 leaves its counter reset at once, so no group presents a delta then.
 
 
