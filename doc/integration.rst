@@ -182,14 +182,16 @@ Configuration
 -------------
 
 The registers are given in the interface manual, section Configuration
-registers. Release 1.1 differs from release 1.0 at the APB only as follows.
+registers. Releases 1.1 and 1.2 differ from release 1.0 at the APB only as
+follows.
 
 .. table:: APB differences between the releases
 
    ============================= ======================== =========================
-   item                          release 1.0              release 1.1
+   item                          release 1.0              releases 1.1 and 1.2
    ============================= ======================== =========================
-   ``ID`` (0x0000)               0x52495001               0x52495002
+   ``ID`` (0x0000)               0x52495001               0x52495002 (1.1),
+                                                          0x52495003 (1.2)
    tile word offset 0x006 of     ends with                ``CONTROL``, RW, reset 0,
    tile *t* (0x8018 +            ``apb_pslverr``, no      bit 0 ``MINIMAL_ONLY``
    0x1000 *t*)                   effect

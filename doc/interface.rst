@@ -174,17 +174,29 @@ whose CRC does not match is still buffered and forwarded, with
 ``xbar{i}_crc_err`` set, and is counted in ``CRC_ERRORS``. A flit never leaves
 before its own check result is known.
 
+An error in the ``vc`` field alone, in either bit or both, leaves one of three
+syndromes, and each names the VC that the flit was sent on. Such a flit is
+buffered on that VC and leaves on it (``xbar{i}_vc``), so its credit returns
+on the VC that the PCS spent it on.
+
 
 Buffering and errors
 --------------------
 
 Each tile buffers three flits per VC. A flit arriving on a VC with no free
-entry is dropped and counted in ``OVERRUNS``. An entry whose credit is high in
-cycle *n* is free for a flit presented in cycle *n*\ -1 or later. No credit is
-returned for it, because the PCS spent its credit on another VC. A corrupt
-``vc`` field can therefore move a credit from one VC to another, and the link
-stays in that state until the next ``rst_n``. The tile never overwrites a
-buffered flit.
+entry is dropped and counted in ``OVERRUNS``, and no credit is returned for
+it. An entry whose credit is high in cycle *n* is free for a flit presented in
+cycle *n*\ -1 or later, so a flit presented on a credit that the PCS holds is
+never dropped, also after a bit error in the ``vc`` field of an earlier flit.
+The tile never overwrites a buffered flit.
+
+An error of several bits that changes ``vc`` and another field, or an error
+whose syndrome equals one of the three ``vc`` syndromes although ``vc`` is
+intact, puts the flit on a VC other than the one it was sent on. The VC that
+it was sent on then lacks one credit until the next ``rst_n``. If the flit is
+buffered, its credit returns on the VC that holds it, which then has one
+credit more than free entries, so one later flit on that VC can be dropped as
+an overrun. If the flit meets a full VC, only the credit is lost.
 
 A VC is open at the input from an accepted head without tail to the next
 accepted tail. A body or tail flit that arrives on a VC that is not open is
@@ -423,16 +435,16 @@ and the edge that completes it.
    ================= ========= ====== ===== ============================================
    address           name      access reset meaning
    ================= ========= ====== ===== ============================================
-   0x0000            ID        RO     --    0x52495002 in release 1.1 (0x52495001 in
-                                            release 1.0)
+   0x0000            ID        RO     --    0x52495003 in release 1.2 (0x52495002 in
+                                            release 1.1, 0x52495001 in release 1.0)
    0x0004            ADAPTIVE  RW     0     bit 0 enables nonminimal routing
    0x0008            THRESHOLD RW     0     bits 5:0, the count above which the minimal
                                             output counts as congested
    0x0400 + 4k       COUNT     RO     0     bits 9:0, counter of output *k* (k < 64)
    ================= ========= ====== ===== ============================================
 
-Software tells the two releases apart by ``ID`` and writes ``CONTROL`` only
-where ``ID`` reads 0x52495002.
+Software tells the releases apart by ``ID`` and writes ``CONTROL`` only where
+``ID`` reads 0x52495002 or later.
 
 The tile of index *t* answers at ``0x8000 + 0x1000 t``. Its registers are
 16 bits wide, at a word offset W, so at byte address ``0x8000 + 0x1000 t +

@@ -81,8 +81,10 @@ for heads.
    stage   work
    ======= ===================================================================
    L       link input register (165 bits and valid) next to the north edge
-   B       flit written into its VC buffer entry, CRC stage 1 (XOR tree of the
-           132-bit message to a 32-bit syndrome, registered)
+   B       CRC stage 1 (XOR tree of the 132-bit message to a 32-bit syndrome,
+           registered), the VC corrected where the syndrome is one of the three
+           of a changed ``vc`` field, and the flit written into its VC buffer
+           entry
    C       CRC compare, the flag written into a flop of its own beside the entry
    R1      route table read at the destination group (minimal entry) and at
            the LFSR index (candidate entry), arrival event, for heads only and
@@ -312,6 +314,12 @@ periods are issued whole, only while ``test_scan_run`` is high at the period
 boundary. The tester stops shifting with ``test_scan_run`` before it loads
 CAPTURE, so the number of shifts never depends on when the asynchronous update
 is resolved in ``clk``.
+
+CAPTURE lowers scan enable and opens every clock gate at the same ``clk``
+edge, so the first capture pulse comes one core period after scan enable
+falls. The capture mode times that fall at both levels, through the trunk and
+each tile's ``test_se`` to every scan flop and clock gate, like any other
+one-cycle path.
 
 ``test_scan_in`` is shared by all eight tiles through two phase-0 retiming
 flops per chain. A phase-0 tile samples on the edge on which the first flop
@@ -565,77 +573,19 @@ Releases
    ======== ============ ============================================================
    release  ``ID``       content
    ======== ============ ============================================================
-   1.0      0x52495001   the block as the flow builds it from ``rtl/``
-   1.1      0x52495002   release 1.0 with change 1, the tile register ``CONTROL``
-                         with its bit ``MINIMAL_ONLY``, made as an ECO on the
-                         final databases of release 1.0
+   1.0      0x52495001   the block as first laid out
+   1.1      0x52495002   release 1.0 with the tile register ``CONTROL`` and its bit
+                         ``MINIMAL_ONLY``, made as an ECO on the final databases of
+                         release 1.0
+   1.2      0x52495003   release 1.1 with the buffer VC taken from the CRC syndrome
+                         of a changed ``vc`` field, and the fall of scan enable timed
+                         in capture, laid out afresh from ``rtl/``
    ======== ============ ============================================================
 
-Release 1.1 keeps every port, pin, outline, mode, clock, constraint and limit
-of release 1.0. One ``make signoff`` from a clean checkout builds release 1.0,
-then change 1 on its final databases, and runs the sign-off of both.
-
-Change 1 as an ECO
-~~~~~~~~~~~~~~~~~~
-
-Release 1.0's RTL and flow scripts stay as they are, so make still rebuilds
-the databases of release 1.0 from them. The RTL change, with the matching
-change to the reference model and the testbench, is kept as patches in
-``eco/``. ``make change1-src`` applies them to a copy of ``rtl/``, ``model/``
-and ``tb/`` in ``build/change1/src``, and every run of the changed design
-reads that copy.
-
-A scripted stage then makes the same change in gates on each level's final
-routed database, the one that its closure stage writes.
-
-.. table:: Cells added by change 1
-
-   ====== ======================================================================
-   level  cells
-   ====== ======================================================================
-   tile   ``CONTROL`` as one scan flop, its write decode at word offset 0x006,
-          its input to the read-back data (answer bit 2), a gate that clears
-          the read error (answer bit 1) for offset 0x006, and the gate on the
-          tile's copy of ``ADAPTIVE`` (section `Tile`_)
-   top    the APB decode widened to tile word offset 0x006, and the ``ID`` read
-          data of bits 1:0
-   ====== ======================================================================
-
-Each stage removes the filler cells first and places them again after the
-detailed route. The new cells are placed legally beside their loads while the
-tap cells and every other cell of release 1.0 stay locked. Hold is then
-repaired on the new paths with buffers alone, at the tile on the two new scan
-hops as well, and only the changed nets are routed again. Filler and tap
-cells carry no logic and are not counted among the cells moved or removed.
-At the tile the gate on ``ADAPTIVE`` lies on the path from ``cfg_in`` to that
-register, which is the only port path that the change touches.
-
-The ``CONTROL`` flop takes the clock leaf and the scan enable of the nearest
-flop on the ungated tree that clocks the configuration registers
-(``u_config.request`` and the tile's copy of ``ADAPTIVE``). A leaf behind one
-of the route table's clock gates is never taken. Such a gate opens in
-functional mode only for a write to its own entry, so the flop would lose
-``CONTROL`` writes, while in shift the gate's test enable holds it open and
-the scan tests would still pass.
-
-The flop is stitched into one of the tile's chains of 299 flops, between two
-of its flops and never first or last, so no new path reaches
-``test_scan_in`` or ``test_scan_out``. That chain then has 300 flops, so the
-longest chain stays at 300 against the limit of 320 and the chains stay
-balanced within one flop. The stage writes a new chain report for the tile,
-from which the scan patterns of release 1.1 are generated. The top gains no
-flop, and its chains, placement and clock tree are those of release 1.0.
-
-Each changed level has a sign-off configuration of its own,
-``signoff/rip_tile_change1.toml`` and ``signoff/rip_top_change1.toml``. Each
-includes the same locked limits as the level's release 1.0 configuration. Its
-[frozen] table starts from release 1.0's final database of the level and keeps
-the ports, pins, pin order, outline and placement, and at the top the clock
-tree as well. The tile's clock tree is left out, because the new flop is a
-sink on one of its leaves. Each configuration also holds the change's own
-targets: the cells added, moved and removed, and at the tile the chain
-lengths. The top is signed off with the views of the changed tile. The
-results stand in the run records of the change.
+Release 1.2 keeps every port, pin, outline, mode, clock and limit of release
+1.1. One ``make signoff`` from a clean checkout builds it from ``rtl/`` and runs
+the sign-off of both levels. The ECO stages, patches and sign-off files of
+release 1.1 stay in the repository but are not part of the build.
 
 
 Integration
