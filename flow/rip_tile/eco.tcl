@@ -40,11 +40,14 @@ foreach output $outputs {
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx2_ASAP7_75t_[LR]$} $master]} {
-      utl::error FLW 870 "$output passes [$inst getName] ($master), not a BUFx2 of LVT or RVT"
+    if {![regexp {^BUFx2_ASAP7_75t_(L|R|SL)$} $master]} {
+      utl::error FLW 870 "$output passes [$inst getName] ($master), not a BUFx2"
     }
-    replace_cell [$inst getName] BUFx2_ASAP7_75t_SL
-    dict set resized [$inst getName] $master
+    # the flow's own repair may have taken one to SLVT already
+    if {$master ne "BUFx2_ASAP7_75t_SL"} {
+      replace_cell [$inst getName] BUFx2_ASAP7_75t_SL
+      dict set resized [$inst getName] $master
+    }
     set net [[$inst findITerm A] getNet]
   }
 }
