@@ -13,6 +13,8 @@ package rip_tb_pkg;
   localparam int CORRUPT_TAIL = 4;
   localparam int CORRUPT_CRC = 5;
   localparam int CORRUPT_VC_LOW = 6;
+  localparam int CORRUPT_VC_HIGH = 7;
+  localparam int CORRUPT_VC_BOTH = 8;
 
   function automatic logic [127:0] random_data();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -45,6 +47,8 @@ package rip_tb_pkg;
         flit.crc[position] ^= 1'b1;
       end
       CORRUPT_VC_LOW: flit.vc ^= 2'b01;
+      CORRUPT_VC_HIGH: flit.vc ^= 2'b10;
+      CORRUPT_VC_BOTH: flit.vc ^= 2'b11;
       default: ;
     endcase
     return flit;

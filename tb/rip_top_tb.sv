@@ -1795,6 +1795,9 @@ module rip_top_tb;
     core_reset_request = 0;
     wait_link_up();
     check_counts_zero();
+
+    // the reset has cleared the error counts and given back every credit
+    vc_error_case();
     finish_run();
   endtask
 
@@ -2638,6 +2641,139 @@ module rip_top_tb;
     finish_run();
   endtask
 
+  // vc field errors on VC 0 credits, with the VC that the field names held
+
+  localparam int VC_ERROR_PORT = 9;
+  localparam int VC_ERROR_HOLD = 30;
+  localparam int OVERRUNS_WORD = 2;
+  localparam int CRC_ERRORS_WORD = 1;
+  localparam int VC_ERROR_RUNS = 3;
+
+  int vc_error_kinds[VC_ERROR_RUNS] = '{CORRUPT_VC_LOW, CORRUPT_VC_HIGH, CORRUPT_VC_BOTH};
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [1:0]   vc;
+    logic         crc_error;
+  } xbar_flit_t;
+
+  bit         xbar_record;
+  xbar_flit_t xbar_log[TILES][$];
+
+  always @(negedge clk)
+    if (xbar_record)
+      for (int t = 0; t < TILES; t++)
+        if (xbar_valid[t] === 1'b1)
+          xbar_log[t].push_back({xbar_data[t], xbar_vc[t], xbar_crc_err[t]});
+
+  function automatic logic [127:0] vc_error_data();
+    logic [127:0] data;
+    data = random_data();
+    data[7:0] = 0;
+    return data;
+  endfunction
+
+  task automatic vc_error_case();
+    logic [31:0] read_data;
+    logic [127:0] data;
+    flit_t flit;
+    xbar_flit_t good[TILES][$];
+    xbar_flit_t corrupted[TILES][$];
+    int field_vc[VC_ERROR_RUNS];
+    apb_write(broadcast_address(16'h100), route_value(VC_ERROR_PORT, 0, 1));
+    grant_mode(GRANT_NOW);
+    foreach (allocators[t]) begin
+      allocators[t].noise = 0;
+      xbar_log[t].delete();
+    end
+    xbar_record = 1;
+
+    foreach (vc_error_kinds[r]) begin
+      flit = corrupt(make_flit(0, 1, 1, '0), vc_error_kinds[r]);
+      field_vc[r] = flit.vc;
+
+      // one-flit packet on a VC 0 credit with its vc field corrupted
+      foreach (links[t]) begin
+        data = vc_error_data();
+        links[t].add_directed(make_flit(0, 1, 1, data), cycle, 0, vc_error_kinds[r]);
+        corrupted[t].push_back({data, 2'd0, 1'b1});
+        allocators[t].held_vcs = 4'b0001 << field_vc[r];
+      end
+      wait_cycles(VC_ERROR_HOLD);
+      foreach (allocators[t])
+        allocators[t].held_vcs = 4'b0000;
+      wait_cycles(VC_ERROR_HOLD);
+
+      // good packets on every credit that the PCS holds for the held VC
+      foreach (links[t]) begin
+        allocators[t].held_vcs = 4'b0001 << field_vc[r];
+        for (int n = 0; n < links[t].credits[field_vc[r]]; n++) begin
+          data = vc_error_data();
+          links[t].add_directed(make_flit(field_vc[r], 1, 1, data), cycle);
+          good[t].push_back({data, 2'(field_vc[r]), 1'b0});
+        end
+      end
+      wait_cycles(VC_ERROR_HOLD);
+      foreach (allocators[t])
+        allocators[t].held_vcs = 4'b0000;
+      drain();
+    end
+    xbar_record = 0;
+
+    // credits, drops and flits of every link
+    foreach (links[t]) begin
+      bit full;
+      full = 1;
+      foreach (links[t].credits[v])
+        full &= links[t].credits[v] == ENTRIES;
+      if (!full)
+        model.error(cycle, $sformatf("link %0d: the PCS holds %0d %0d %0d %0d credits on VC 0 to 3, expected %0d on every VC",
+                                     t, links[t].credits[0], links[t].credits[1], links[t].credits[2],
+                                     links[t].credits[3], ENTRIES));
+    end
+    for (int t = 0; t < TILES; t++) begin
+      apb_read(tile_address(t, OVERRUNS_WORD), read_data);
+      if (read_data != 0)
+        model.error(cycle, $sformatf("tile %0d OVERRUNS reads %0d, expected 0", t, read_data));
+      apb_read(tile_address(t, CRC_ERRORS_WORD), read_data);
+      if (read_data != VC_ERROR_RUNS)
+        model.error(cycle, $sformatf("tile %0d CRC_ERRORS reads %0d, expected %0d", t, read_data,
+                                     VC_ERROR_RUNS));
+    end
+    foreach (links[t]) begin
+      int forwarded;
+      forwarded = 0;
+      foreach (good[t][g])
+        foreach (xbar_log[t][x])
+          forwarded += xbar_log[t][x] == good[t][g];
+      if (forwarded != good[t].size() || xbar_log[t].size() != good[t].size() + corrupted[t].size())
+        model.error(cycle, $sformatf("link %0d: %0d of %0d good flits forwarded, %0d of %0d flits on the crossbar",
+                                     t, forwarded, good[t].size(), xbar_log[t].size(),
+                                     good[t].size() + corrupted[t].size()));
+      foreach (corrupted[t][r]) begin
+        xbar_flit_t shown[$];
+        foreach (xbar_log[t][x])
+          if (xbar_log[t][x].data == corrupted[t][r].data)
+            shown.push_back(xbar_log[t][x]);
+        if (shown.size() != 1 || shown[0] != corrupted[t][r])
+          model.error(cycle, $sformatf("link %0d: flit sent on VC 0 as VC %0d %s, expected on VC 0 with xbar_crc_err", t,
+                                       field_vc[r], shown.size() == 0 ? "never left"
+                                       : $sformatf("left on VC %0d with xbar_crc_err %0d", shown[0].vc,
+                                                   shown[0].crc_error)));
+      end
+    end
+    check_tile_registers();
+    foreach (allocators[t])
+      allocators[t].noise = 1;
+  endtask
+
+  task automatic run_vc_error();
+    wrck_running = 1;
+    power_up();
+    vc_error_case();
+    finish_run();
+  endtask
+
   // run selection
 
   initial begin
@@ -2707,6 +2843,7 @@ module rip_top_tb;
       "long_counts": run_long_counts();
       "test_exit": run_test_exit();
       "control":   run_control();
+      "vc_error":  run_vc_error();
       default: begin
         $display("error: unknown test %s", test_name);
         $display("BENCH FAIL");
