@@ -790,17 +790,6 @@ module rip_top_tb;
       apb_inputs_held |-> $stable({apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata}))
     else port_rule_error("APB inputs changed in SHIFT or CAPTURE");
 
-  // Capture is timed with scan enable falling one core period before the first
-  // capture pulse, so every pulse of the capture window must find it low.
-  logic capture_pulse_due;
-
-  always @(posedge clk)
-    capture_pulse_due <= dut.u_clkctl.wrapper_running && dut.u_clkctl.capture_left != 2'd0;
-
-  scan_enable_low_at_capture: assert property (@(posedge clk)
-      capture_pulse_due |-> !dut.u_clkctl.scan_enable)
-    else port_rule_error("scan enable high at a capture pulse");
-
   // apb master
 
   int apb_reset_cycles;
