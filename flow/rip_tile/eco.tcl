@@ -87,7 +87,9 @@ estimate_parasitics -global_routing
 detailed_placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+# no buffer removal: in the run of release 1.2 removing a placement buffer left guides that
+# the incremental global route could not restore (GRT-0304), and it then stopped with GRT-0228
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 # flat timing reads hold inside the top 4 to 6 ps worse than the tile alone; with 6 ps here,
 # sign-off read +0.6 ps at FF on the buffer's entry-to-entry hops (run tile-13), so the margin
 # is 8 ps: this stage's estimate reads those hops at least 5.4 ps better than sign-off
