@@ -71,7 +71,10 @@ proc table_row {values} {
 }
 
 # the model written at 25 ps is the frame; the tables that do not depend on the data inputs'
-# slew, the clock-to-output arcs, must be the same in every model
+# slew, the clock-to-output arcs, must be the same in every model. OpenSTA keeps the worst slew
+# at a gate where a feed-through meets a register output, so such an arc moves a little with
+# the feed-through's slew (0.11 ps at TT on rd_out[12] to [14] in release 1.2); 0.2 ps is allowed.
+set clock_arc_moved 0.0
 set point_model [lindex $models [lsearch -real $slews 25]]
 set pin ""
 set check ""
@@ -92,9 +95,11 @@ for {set i 0} {$i < $count} {incr i} {
     foreach model $models slew $slews {
       regexp {^\s*values\("([^"]*)"\);} [lindex $model $i] -> others
       foreach value [split $values ","] other [split $others ","] {
-        if {abs($value - $other) > 0.01} {
-          error "$pin: a clock arc of the model at $slew ps of input slew differs from that at 25 ps"
+        set moved [expr {abs($value - $other)}]
+        if {$moved > 0.2} {
+          error "$pin: a clock arc of the model at $slew ps of input slew differs from that at 25 ps by $moved ps"
         }
+        set clock_arc_moved [expr {max($clock_arc_moved, $moved)}]
       }
     }
   }
@@ -155,7 +160,7 @@ for {set i 0} {$i < $count} {incr i} {
     lappend derated "  \}"
   }
 }
-puts "tile view $corner: $written tables written over input slew"
+puts "tile view $corner: $written tables written over input slew, clock arcs within [format %.3f $clock_arc_moved] ps over input slew"
 set file [open $view w]
 puts -nonewline $file [join $derated "\n"]
 close $file
