@@ -41,6 +41,7 @@ for mode in func capture shift shift_aligned; do
     report=$work/${mode}_$corner.rpt
     if [ -f "$report" ]; then
       head -n 1 "$report"
+      grep '^scan enable fall' "$report"
       head -n 1 "$report" | grep -q ' PASS$' || status=1
     else
       echo "flat $mode $corner did not finish:"

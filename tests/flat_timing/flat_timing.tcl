@@ -35,11 +35,37 @@ set verdict PASS
 if {[llength $unconstrained] > 0 || $setup_worst < 0 || $hold_worst < 0} {
   set verdict FAIL
 }
+
+# scan enable into capture
+# the fall of the scan enable register must be timed to the scan flops and clock gates of the
+# top and every tile, so a capture session without such paths fails
+set enable_note ""
+if {$mode eq "capture"} {
+  set enable_register [get_cells -quiet u_clkctl.scan_enable*]
+  set enable_text {}
+  foreach side {max min} check {setup hold} {
+    set ends [expr {[llength $enable_register] == 1
+      ? [find_timing_paths -path_delay $side -from $enable_register -group_path_count 1] : {}}]
+    if {[llength $ends] == 0} {
+      set verdict FAIL
+      lappend enable_text "$check untimed"
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    lappend enable_text [format "%s %.1f ps at %s" $check $slack [get_full_name [get_property $end endpoint]]]
+  }
+  set enable_note "scan enable fall in $mode at $corner: [join $enable_text {, }]"
+}
+
 set summary [format "flat %-13s %-4s setup %8.1f ps (total %9.1f)  hold %8.1f ps (total %9.1f)  unconstrained %d  parasitics %s  %s" \
   $mode $corner $setup_worst $setup_total $hold_worst $hold_total [llength $unconstrained] $parasitics $verdict]
 
 set file [open $report w]
 puts $file $summary
+if {$enable_note ne ""} {
+  puts $file $enable_note
+}
 foreach name $unconstrained {
   puts $file "unconstrained endpoint: $name"
 }
@@ -52,6 +78,9 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $report
 puts $summary
+if {$enable_note ne ""} {
+  puts $enable_note
+}
 if {$verdict ne "PASS"} {
   exit 1
 }
