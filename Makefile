@@ -18,8 +18,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(WORK) NUM_CORES
 # its detailed route took 153 minutes on 8 (clean run of tile-11)
 TILE_CORES ?= 14
 TILE_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_tile/config.mk NUM_CORES=$(TILE_CORES)
-# top on the ECO tile views
-TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_top/config.mk TILE_VIEWS=$(WORK)/results/asap7/rip_tile/eco
+# top on the final tile views
+TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rip_top/config.mk TILE_VIEWS=$(WORK)/results/asap7/rip_tile/final
 
 RTL := $(wildcard rtl/*.v)
 TILE_VIEWS := $(TILE)/rip_tile.lef $(TILE)/rip_tile_slow.lib $(TILE)/rip_tile_typical.lib $(TILE)/rip_tile_fast.lib

@@ -1,8 +1,11 @@
 # tile closure stage
-TILE_ECO := $(BUILD)/results/asap7/rip_tile/eco
+TILE_CLOSURE := $(BUILD)/results/asap7/rip_tile/eco
 # the closure stages run with nothing beside them, so they take 14 threads
 CLOSURE_CORES ?= 14
-TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco NUM_CORES=$(CLOSURE_CORES)
+TILE_CLOSURE_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco NUM_CORES=$(CLOSURE_CORES)
+# the tile's final database: VT swaps on the routed closure database
+TILE_ECO := $(BUILD)/results/asap7/rip_tile/final
+TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=final NUM_CORES=$(CLOSURE_CORES)
 TILE_ECO_VIEWS := $(TILE_ECO)/rip_tile.lef $(TILE_ECO)/rip_tile_slow.lib $(TILE_ECO)/rip_tile_typical.lib $(TILE_ECO)/rip_tile_fast.lib
 # the mean clock arrival of the tile's registers at each corner, where the top's staggered-shift
 # budgets of tiles 1 to 6 count from; the top's layout does not depend on it
@@ -15,15 +18,27 @@ tile-final: $(TILE_ECO)/6_final.gds $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 tile-final-views: $(TILE_ECO_VIEWS) $(TILE_ECO_ARRIVAL)
 
 # the variant folder starts empty, so the ECO works on copies of the base results
-$(TILE_ECO)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_route.tcl flow/rip_tile/eco_margins.py
-	mkdir -p $(TILE_ECO)
-	cp $(TILE)/6_final.odb $(TILE_ECO)/base_6_final.odb
-	cp $(TILE)/6_final.sdc $(TILE_ECO)/base_6_final.sdc
-	cp $(TILE)/6_final.spef $(TILE_ECO)/base_6_final.spef
-	$(PYTHON_EXE) flow/rip_tile/eco_margins.py $(TILE_ECO)/base_6_final.sdc $(TILE_ECO)/base_6_eco.sdc
-	$(TILE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+$(TILE_CLOSURE)/6_1_fill.odb: $(TILE)/6_final.gds flow/rip_tile/eco.tcl flow/rip_tile/eco_route.tcl flow/rip_tile/eco_margins.py
+	mkdir -p $(TILE_CLOSURE)
+	cp $(TILE)/6_final.odb $(TILE_CLOSURE)/base_6_final.odb
+	cp $(TILE)/6_final.sdc $(TILE_CLOSURE)/base_6_final.sdc
+	cp $(TILE)/6_final.spef $(TILE_CLOSURE)/base_6_final.spef
+	$(PYTHON_EXE) flow/rip_tile/eco_margins.py $(TILE_CLOSURE)/base_6_final.sdc $(TILE_CLOSURE)/base_6_eco.sdc
+	$(TILE_CLOSURE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
 # the final report writes no constraints, so the variant's 6_final.sdc is the ECO's copy
+$(TILE_CLOSURE)/6_final.gds: $(TILE_CLOSURE)/6_1_fill.odb
+	$(TILE_CLOSURE_FLOW) do-6_report do-gds
+	cp $(TILE_CLOSURE)/6_1_fill.sdc $(TILE_CLOSURE)/6_final.sdc
+
+# VT swaps on the routed closure database, with its extracted parasitics
+$(TILE_ECO)/6_1_fill.odb: $(TILE_CLOSURE)/6_final.gds flow/rip_tile/vt_swap.tcl
+	mkdir -p $(TILE_ECO)
+	cp $(TILE_CLOSURE)/6_final.odb $(TILE_ECO)/base_6_final.odb
+	cp $(TILE_CLOSURE)/6_final.sdc $(TILE_ECO)/base_6_final.sdc
+	cp $(TILE_CLOSURE)/6_final.spef $(TILE_ECO)/base_6_final.spef
+	$(TILE_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_tile/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap run
+
 $(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_1_fill.odb
 	$(TILE_ECO_FLOW) do-6_report do-gds
 	cp $(TILE_ECO)/6_1_fill.sdc $(TILE_ECO)/6_final.sdc

@@ -15,10 +15,11 @@ power_workload = "test=workload"
 
 [files]
 synth = "$results/rip_tile/base/1_2_yosys.v"
-odb = "$results/rip_tile/eco/6_final.odb"
-gds = "$results/rip_tile/eco/6_final.gds"
+odb = "$results/rip_tile/final/6_final.odb"
+gds = "$results/rip_tile/final/6_final.gds"
 
-# the closure stage swaps buffer flavours, repairs input margins and reroutes changed nets
+# the closure stage swaps buffer flavours, repairs input margins and reroutes changed nets, and
+# the last stage swaps gates on short register paths to SLVT in place
 [frozen]
 start = "$results/rip_tile/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

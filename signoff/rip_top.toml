@@ -45,9 +45,9 @@ sdc = ["constraints/rip_top_shift_aligned.sdc"]
 
 [[macro]]
 name = "rip_tile"
-lef = "$results/rip_tile/eco/rip_tile.lef"
-gds = "$results/rip_tile/eco/6_final.gds"
-lib = { slow = "$results/rip_tile/eco/rip_tile_slow.lib", typical = "$results/rip_tile/eco/rip_tile_typical.lib", fast = "$results/rip_tile/eco/rip_tile_fast.lib" }
+lef = "$results/rip_tile/final/rip_tile.lef"
+gds = "$results/rip_tile/final/6_final.gds"
+lib = { slow = "$results/rip_tile/final/rip_tile_slow.lib", typical = "$results/rip_tile/final/rip_tile_typical.lib", fast = "$results/rip_tile/final/rip_tile_fast.lib" }
 report = "$tile_report"
 
 # clocks and resets
