@@ -119,7 +119,7 @@ outwards on buffers, ``ev`` and ``rd`` come inwards on buffers (``rd`` through
 one OR gate per tile). Only the tile's own event, its count register and its
 copy of the configuration bus are registered.
 
-In release 1.1 one tile can be held to minimal routes while the others adapt.
+From release 1.1 one tile can be held to minimal routes while the others adapt.
 The tile register ``CONTROL`` holds the bit ``MINIMAL_ONLY``. While it is set
 the selector sees ``ADAPTIVE`` low, takes the minimal route for every head and
 counts nothing in ``NONMIN``. The events still name the minimal port, so the
@@ -490,7 +490,12 @@ after the builder then shapes the structure:
 The gate-level repair after the tree and after global routing reads the
 port budgets again against the tree as it then stands. The closure stage on
 the routed top (``flow/rip_top/eco.tcl``) repairs on an incremental global
-route taken from the routed wires and routes only the changed nets again.
+route taken from the routed wires and routes only the changed nets again, as
+the tile's (``flow/rip_tile/eco.tcl``) does. The tile's last stage
+(``flow/rip_tile/vt_swap.tcl``) reads the extracted parasitics of the routed
+tile and gives every gate on a register path within 5 ps of setup at SS its
+SLVT twin, which has the same outline and pins, so no cell moves and no wire
+changes.
 
 Clock skew is the spread of the propagated clock arrival over every register
 of one clock, in both levels together, at one corner. It is taken at nominal
