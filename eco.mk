@@ -62,7 +62,7 @@ TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=final NUM_CORES=$(CLOSURE_CORES)
 
 top-final: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl flow/rip_top/tie_split.tcl flow/rip_top/detours.tcl
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl flow/rip_top/tie_split.tcl flow/rip_top/detours.tcl flow/rip_top/eco_route.tcl
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/6_final.odb $(TOP_ECO)/base_6_final.odb
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/base_6_final.sdc

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::eco_dir [file dirname [file normalize [info script]]]
 load_design base_6_final.odb base_6_final.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -364,87 +365,75 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 write_db $::env(RESULTS_DIR)/eco_placed.odb
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# nets named in the drc report are routed again, three times at most, because the router can end
-# on a spacing violation against a tile obstruction (M2 beside u_tile0, run top-11). Each round
-# also frees the signal nets with a pin within a window round each violation, 2 um in the first
-# round and 2 um more in each next one, because rerouting only the named nets rebuilt the same
-# M6 short between two exchange ports twice (xchg_delta_in[415] and [417], run top-20).
-proc drc_violations {report} {
-  set found {}
-  set file [open $report]
-  set names {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {srcs:} $line]} {
-      set names {}
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend found [list $names [list $x0 $y0 $x1 $y1]]
-    }
-  }
-  close $file
-  return $found
-}
-proc nets_near {box window} {
+# The route runs in a session of its own (flow/rip_top/eco_route.tcl). A pin that the router then
+# finds without access point (DRT-1231 at an untouched SE pin of u_events in release 1.2) gets the
+# wires of every net around its cell destroyed, and the route runs again, three rounds at most.
+proc find_inst {name} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign $box x0 y0 x1 y1
-  set lx [expr {round(($x0 - $window) * $dbu)}]
-  set ly [expr {round(($y0 - $window) * $dbu)}]
-  set ux [expr {round(($x1 + $window) * $dbu)}]
-  set uy [expr {round(($y1 + $window) * $dbu)}]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach shape [$bpin getBoxes] {
-        if {[$shape xMax] >= $lx && [$shape xMin] <= $ux && [$shape yMax] >= $ly && [$shape yMin] <= $uy} {
-          dict set nets [[$bterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set bbox [$inst getBBox]
-    if {[$bbox xMax] < $lx || [$bbox xMin] > $ux || [$bbox yMax] < $ly || [$bbox yMin] > $uy} continue
-    if {[[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] 1 }
-    }
-  }
-  return [dict keys $nets]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+  return $inst
 }
-write_db $::env(RESULTS_DIR)/eco_routed.odb
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [drc_violations $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  if {[llength $violations] == 0} break
-  set names {}
-  foreach violation $violations {
-    lassign $violation named box
-    foreach name [concat $named [nets_near $box [expr {2.0 * $round}]]] { dict set names $name 1 }
-  }
+# the signal nets of every standard cell whose outline lies within 1 um of the cell
+proc nets_around {inst} {
+  set block [ord::get_db_block]
+  set margin [$block micronsToDbu 1.0]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
   set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL"} { utl::error FLW 890 "no net $name in the database" }
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    lappend nets $net
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
   }
-  utl::info FLW 889 "reroute round $round: [llength $violations] violations, [llength $nets] nets: [join [lmap net $nets {$net getName}] {, }]"
+  return [dict values $nets]
+}
+# one route session; returns "" when it wrote 6_1_fill.odb, or else the end of its log
+proc route_session {round} {
+  set log $::env(LOG_DIR)/6_eco_route_$round.log
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+  set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $::eco_dir/eco_route.tcl >& $log}]
+  if {!$failed && [file exists $::env(RESULTS_DIR)/6_1_fill.odb]} { return "" }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  return [expr {$text eq "" ? "no log" : [string range $text end-2000 end]}]
+}
+
+set routed 0
+for {set round 1} {$round <= 3} {incr round} {
+  set tail [route_session $round]
+  if {$tail eq ""} {
+    set routed 1
+    break
+  }
+  if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $tail -> name pin]} {
+    utl::error FLW 907 "the detailed route of round $round stopped: $tail"
+  }
+  set inst [find_inst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 908 "the detailed route stopped on a pin of $name, which is not in the database"
+  }
   global_route -start_incremental -allow_congestion
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set count 0
+  foreach net [nets_around $inst] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  utl::info FLW 909 "round $round: $name/$pin has no access point, $count nets around it to route again"
+  write_db $::env(RESULTS_DIR)/eco_placed.odb
 }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {!$routed} {
+  utl::error FLW 911 "the detailed route stopped in three rounds"
+}
 file copy -force $::env(RESULTS_DIR)/base_6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
