@@ -15,6 +15,7 @@ package rip_tb_pkg;
   localparam int CORRUPT_VC_LOW = 6;
   localparam int CORRUPT_VC_HIGH = 7;
   localparam int CORRUPT_VC_BOTH = 8;
+  localparam int CORRUPT_VC_DATA = 9;
 
   function automatic logic [127:0] random_data();
     return {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -49,6 +50,11 @@ package rip_tb_pkg;
       CORRUPT_VC_LOW: flit.vc ^= 2'b01;
       CORRUPT_VC_HIGH: flit.vc ^= 2'b10;
       CORRUPT_VC_BOTH: flit.vc ^= 2'b11;
+      CORRUPT_VC_DATA: begin
+        flit.vc ^= 2'b01;
+        position = $urandom_range(127);
+        flit.data[position] ^= 1'b1;
+      end
       default: ;
     endcase
     return flit;

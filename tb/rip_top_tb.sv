@@ -2707,23 +2707,41 @@ module rip_top_tb;
         allocators[t].held_vcs = 4'b0000;
       drain();
     end
+
+    // an error of two bits, vc and data, on a VC 0 credit meets VC 1 full: the flit is
+    // dropped as an overrun and the VC 0 credit is lost
+    foreach (links[t]) begin
+      allocators[t].held_vcs = 4'b0010;
+      for (int n = 0; n < links[t].credits[1]; n++) begin
+        data = vc_error_data();
+        links[t].add_directed(make_flit(1, 1, 1, data), cycle);
+        good[t].push_back({data, 2'd1, 1'b0});
+      end
+    end
+    wait_cycles(VC_ERROR_HOLD);
+    foreach (links[t])
+      links[t].add_directed(make_flit(0, 1, 1, vc_error_data()), cycle, 0, CORRUPT_VC_DATA);
+    wait_cycles(VC_ERROR_HOLD);
+    foreach (allocators[t])
+      allocators[t].held_vcs = 4'b0000;
+    drain();
     xbar_record = 0;
 
     // credits, drops and flits of every link
     foreach (links[t]) begin
       bit full;
-      full = 1;
-      foreach (links[t].credits[v])
+      full = links[t].credits[0] == ENTRIES - 1;
+      for (int v = 1; v < 4; v++)
         full &= links[t].credits[v] == ENTRIES;
       if (!full)
-        model.error(cycle, $sformatf("link %0d: the PCS holds %0d %0d %0d %0d credits on VC 0 to 3, expected %0d on every VC",
+        model.error(cycle, $sformatf("link %0d: the PCS holds %0d %0d %0d %0d credits on VC 0 to 3, expected %0d %0d %0d %0d",
                                      t, links[t].credits[0], links[t].credits[1], links[t].credits[2],
-                                     links[t].credits[3], ENTRIES));
+                                     links[t].credits[3], ENTRIES - 1, ENTRIES, ENTRIES, ENTRIES));
     end
     for (int t = 0; t < TILES; t++) begin
       apb_read(tile_address(t, OVERRUNS_WORD), read_data);
-      if (read_data != 0)
-        model.error(cycle, $sformatf("tile %0d OVERRUNS reads %0d, expected 0", t, read_data));
+      if (read_data != 1)
+        model.error(cycle, $sformatf("tile %0d OVERRUNS reads %0d, expected 1", t, read_data));
       apb_read(tile_address(t, CRC_ERRORS_WORD), read_data);
       if (read_data != VC_ERROR_RUNS)
         model.error(cycle, $sformatf("tile %0d CRC_ERRORS reads %0d, expected %0d", t, read_data,
