@@ -55,19 +55,34 @@ $(TILE_ECO_ARRIVAL) &: $(TILE_ECO_VIEWS) scripts/tile_arrival.tcl
 	$(TILE_ECO_FLOW) CORNERS=fast RUN_SCRIPT=$(CURDIR)/scripts/tile_arrival.tcl RUN_LOG_NAME_STEM=6_arrival_fast run
 
 # top closure stage
-TOP_ECO := $(BUILD)/results/asap7/rip_top/final
-TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=final NUM_CORES=$(CLOSURE_CORES)
+TOP_CLOSURE := $(BUILD)/results/asap7/rip_top/final
+TOP_CLOSURE_FLOW = $(TOP_FLOW) FLOW_VARIANT=final NUM_CORES=$(CLOSURE_CORES)
+# the top's final database: VT swaps on the routed closure database
+TOP_ECO := $(BUILD)/results/asap7/rip_top/vt
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=vt NUM_CORES=$(CLOSURE_CORES)
 
 .PHONY: top-final top-final-image
 
 top-final: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl flow/rip_top/tie_split.tcl flow/rip_top/detours.tcl flow/rip_top/eco_route.tcl
+$(TOP_CLOSURE)/6_1_fill.odb: $(TOP)/6_final.gds flow/rip_top/eco.tcl flow/rip_top/tie_split.tcl flow/rip_top/detours.tcl flow/rip_top/eco_route.tcl
+	mkdir -p $(TOP_CLOSURE)
+	cp $(TOP)/6_final.odb $(TOP_CLOSURE)/base_6_final.odb
+	cp $(TOP)/6_final.sdc $(TOP_CLOSURE)/base_6_final.sdc
+	cp $(TOP)/6_final.spef $(TOP_CLOSURE)/base_6_final.spef
+	$(TOP_CLOSURE_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(TOP_CLOSURE)/6_final.gds: $(TOP_CLOSURE)/6_1_fill.odb $(TILE_ECO)/6_final.gds
+	$(TOP_CLOSURE_FLOW) do-6_report do-gds
+	cp $(TOP_CLOSURE)/6_1_fill.sdc $(TOP_CLOSURE)/6_final.sdc
+
+# VT swaps on the routed closure database, with the func sign-off constraints
+$(TOP_ECO)/6_1_fill.odb: $(TOP_CLOSURE)/6_final.gds flow/rip_top/vt_swap.tcl constraints/rip_top_func.sdc
 	mkdir -p $(TOP_ECO)
-	cp $(TOP)/6_final.odb $(TOP_ECO)/base_6_final.odb
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/base_6_final.sdc
-	cp $(TOP)/6_final.spef $(TOP_ECO)/base_6_final.spef
-	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	cp $(TOP_CLOSURE)/6_final.odb $(TOP_ECO)/base_6_final.odb
+	cp $(TOP_CLOSURE)/6_final.sdc $(TOP_ECO)/base_6_final.sdc
+	cp $(TOP_CLOSURE)/6_final.spef $(TOP_ECO)/base_6_final.spef
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/rip_top/vt_swap.tcl RUN_LOG_NAME_STEM=6_vt_swap run
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb $(TILE_ECO)/6_final.gds
 	$(TOP_ECO_FLOW) do-6_report do-gds

@@ -44,6 +44,18 @@ hold_register {u_clkctl.mode[0]*} 0
 hold_register {u_clkctl.mode[1]*} 1
 hold_register u_clkctl.test_clock_select* 1
 
+# The second stages of the three reset synchronizers lie on chains, and with scan enable free
+# their scan input would stand between the two stages. Their own SE pins stay low, so those
+# three flops are the only ones whose scan enable fall is not timed here.
+foreach pattern {u_core_reset_sync.stage[1]* u_cnt_reset_sync.stage[1]* u_apb.u_apb_reset_sync.stage[1]*} {
+  set cells [get_cells $pattern]
+  if {[llength $cells] != 1} {
+    error "$pattern matches [llength $cells] registers"
+  }
+  # held low at this synchronizer stage only
+  set_case_analysis 0 [get_pins [get_full_name $cells]/SE]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -19,8 +19,8 @@ tile_report = "build/signoff_tile/report.json"
 
 [files]
 synth = "$results/rip_top/base/1_2_yosys.v"
-odb = "$results/rip_top/final/6_final.odb"
-gds = "$results/rip_top/final/6_final.gds"
+odb = "$results/rip_top/vt/6_final.odb"
+gds = "$results/rip_top/vt/6_final.gds"
 
 # the closure stage sizes and adds buffers and reroutes their nets
 [frozen]
