@@ -29,11 +29,12 @@ set setup_margin 4.0
 set hold_margin 3.0
 set swapped {}
 
-proc swap_to_slvt {inst} {
+proc swap_to_slvt {inst {registers 0}} {
   upvar swapped swapped
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} { return 0 }
-  if {![regexp {^((?!SDF|ICG|TAP|FILL|DECAP).*)_ASAP7_75t_(R|L)$} $master -> base]} { return 0 }
+  set keep [expr {$registers ? "ICG|TAP|FILL|DECAP" : "SDF|ICG|TAP|FILL|DECAP"}]
+  if {![regexp "^((?!$keep).*)_ASAP7_75t_(R|L)\$" $master -> base]} { return 0 }
   set twin ${base}_ASAP7_75t_SL
   if {[[ord::get_db] findMaster $twin] eq "NULL"} { return 0 }
   replace_cell [$inst getName] $twin
@@ -56,14 +57,15 @@ for {set round 1} {$round <= 6} {incr round} {
 
 # The paths to the tiles' rst_n and to test_shift_phase are read short in staggered shift, where
 # the tiles ride later phases; a session here cannot time that mode as sign-off does, so their
-# worst paths take SLVT whatever their func slack.
+# worst paths take SLVT whatever their func slack, their launching register included (the core
+# reset register reached u_tile6 11.9 ps late in staggered shift with every gate after it SLVT).
 set count 0
 foreach endpoint [concat [get_ports test_shift_phase] [get_pins u_tile*/rst_n]] {
   foreach end [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] {
     foreach point [get_property $end points] {
       set pin [get_property $point pin]
       if {[string first / [get_full_name $pin]] < 0 || [sta::pin_direction $pin] ne "output"} continue
-      incr count [swap_to_slvt [sta::sta_to_db_inst [$pin instance]]]
+      incr count [swap_to_slvt [sta::sta_to_db_inst [$pin instance]] 1]
     }
   }
 }
