@@ -9,13 +9,13 @@ group. What is seen at its ports is specified in the interface manual
 (Coimbrite-RIP interface), and its structure, sizes and margins in the
 specification (Coimbrite-RIP specification).
 
-The figures in this manual are those of the final databases of the latest
-clean ``make signoff``, the tile after its closure stage (run tile-14) and
-the top after its closure stage (run top-21), where a table or row names
-those runs; rows that name runs tile-11 and top-17 keep the figures of
-release 1.0. The tile is signed off. The top is not, because the sign-off
-sdc check fails the staggered-shift budgets of tiles 1 to 6, a fault of the
-command that is listed with the other risks in section `Known risks`_.
+Each figure in this manual names the run it comes from. Those that name
+runs tile-11, tile-14, top-17 and top-21 are of release 1.0 and were not
+measured again on release 1.2, whose layout is new (runs tile-16 and
+top-23); release 1.2's own figures are in the README and in its run record.
+The sign-off sdc check of the top fails the staggered-shift budgets of
+tiles 1 to 6, a fault of the command that is listed with the other risks in
+section `Known risks`_.
 
 
 Placement

@@ -1,5 +1,5 @@
 Release 1.2: credits of a changed vc field and scan enable into capture (runs tile-16 and top-23)
-================================================================================================
+=================================================================================================
 
 Release 1.2 mends two faults of releases 1.0 and 1.1 and is laid out afresh
 from ``rtl/``, which now holds change 1 as well, so the ECO stages of release
@@ -97,7 +97,43 @@ three route-table reads (``u_buffer.flit_data[2]`` to
 ``u_route.r1_minimal[0]``, TNS -12 ps). The new last stage
 (``flow/rip_tile/vt_swap.tcl``, ``ebf5fd8``) gave 18 gates on those paths
 their SLVT twins in place and took none back for hold. Its views equal the
-closure database's byte for byte. The top, which had started on the closure
-views, was laid out again from its synthesis on the final views, and the
-sign-off of both levels and the project checks followed in the same
-invocation (started 03:34 at ``ebf5fd8``).
+closure database's byte for byte, but the top, which had started on the
+closure views, was laid out again from its synthesis on the final views.
+
+.. table:: Stops of the top and of its sign-off
+
+   ===== ============================== ================================================ ===========
+   time  step                           cause and mend                                   commit
+   ===== ============================== ================================================ ===========
+   04:31 top closure stage              DRT-1231 on an untouched SE pin                  ``deb9d6d``
+                                        (``u_events.own_delta[77]``); the route now runs
+                                        in a session of its own and, as at the tile,
+                                        starts again with the nets around such a pin
+                                        destroyed (round 2 routed clean)
+   05:30 top sign-off                   crossings: with scan enable free in capture the  ``d9f7bc4``
+                                        scan input of the second stage of the core,
+                                        counter and APB reset synchronizers stood
+                                        between the stages; those three SE pins are held
+                                        low in capture
+   05:30 top sign-off                   slack: func setup -2.1 ps on                     ``d9f7bc4``
+                                        ``xbar7_req_ready[2]``, staggered shift -11.9 ps and
+                                        from the core reset register to                  ``7b9b2f7``
+                                        ``u_tile6/rst_n`` and -14.0 ps on
+                                        ``test_shift_phase``, two pins over the slew
+                                        limit; a last stage
+                                        (``flow/rip_top/vt_swap.tcl``) swaps 7 cells
+                                        to SLVT in place
+   05:30 top sign-off                   mutants 25 of 30 (83.3%): no single-bit error    ``81ff480``
+                                        overruns any more, so tile 4's ``OVERRUNS``
+                                        increment stuck at 0 survived; ``vc_error`` ends
+                                        with a two-bit error that overruns (26 of 30)
+   ===== ============================== ================================================ ===========
+
+The top's last stage first tried a session of its own for staggered shift,
+which read that mode wrongly (OpenSTA passes no clock edge through a gate
+whose enable is held at 1, and the sign-off session handles that), so it
+was dropped: the stage works in func and gives SLVT to the worst paths to
+the tiles' ``rst_n`` and to ``test_shift_phase`` whatever their func slack.
+The final sign-off of the top ran on the database of ``7b9b2f7`` (started
+06:09); the tile's sign-off of 05:37 had run on the same tile database and
+testbench, so it was not run again.
