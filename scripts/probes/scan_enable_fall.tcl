@@ -36,3 +36,23 @@ foreach side {max min} check {setup hold} {
     [get_property $end slack] [get_full_name [get_property $end endpoint]]]
   report_checks -path_delay $side -from $start -digits 1
 }
+
+# the second stages of the top's reset synchronizers, whose SE pins capture holds low, read
+# here with that case analysis taken off
+set held {}
+foreach pattern {u_core_reset_sync.stage[1]* u_cnt_reset_sync.stage[1]* u_apb.u_apb_reset_sync.stage[1]*} {
+  foreach cell [get_cells -quiet $pattern] {
+    lappend held [get_pins [get_full_name $cell]/SE]
+  }
+}
+if {[llength $held] > 0} {
+  foreach pin $held { unset_case_analysis $pin }
+  foreach side {max min} check {setup hold} {
+    set end [lindex [find_timing_paths -path_delay $side -from $start -to $held -group_path_count 1] 0]
+    if {$end eq ""} {
+      error "no $check path from the scan enable to the synchronizers' second stages"
+    }
+    puts [format "scan enable fall, %s at %s, synchronizer second stages: %.1f ps at %s" $check \
+      $::env(PROBE_CORNER) [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+  }
+}
