@@ -52,8 +52,12 @@ foreach pattern {u_core_reset_sync.stage[1]* u_cnt_reset_sync.stage[1]* u_apb.u_
   if {[llength $cells] != 1} {
     error "$pattern matches [llength $cells] registers"
   }
-  # held low at this synchronizer stage only
-  set_case_analysis 0 [get_pins [get_full_name $cells]/SE]
+  # a netlist before scan insertion has no scan enable there
+  set enable [get_pins -quiet [get_full_name $cells]/SE]
+  if {[llength $enable] == 1} {
+    # held low at this synchronizer stage only
+    set_case_analysis 0 $enable
+  }
 }
 
 # drivers and loads
