@@ -137,3 +137,76 @@ the tiles' ``rst_n`` and to ``test_shift_phase`` whatever their func slack.
 The final sign-off of the top ran on the database of ``7b9b2f7`` (started
 06:09); the tile's sign-off of 05:37 had run on the same tile database and
 testbench, so it was not run again.
+
+Verdicts
+--------
+
+::
+
+   rip_tile (build/signoff_tile): SIGNOFF PASS
+   rip_tile_shift (build/signoff_tile_shift): SIGNOFF PASS
+   rip_top (build/signoff_top): SIGNOFF OPEN
+   rip_top_shift (build/signoff_top_shift): SIGNOFF OPEN
+   project checks: PASS
+
+The tile passes all 28 items in both workloads, equiv included: every one of
+the 3,893 registers is proved against the synthesised netlist, so release
+1.1's open equiv item is gone with the ECO netlist that caused it. The top
+passes 29 items in both workloads and is open on sdc alone, the ``tool:``
+rows of ``signoff/pending``, which read ``[0.1908, 0.5309] ns`` on link
+inputs of tiles 1 to 6 in this run. ``make shift-budgets`` passes.
+
+.. table:: Worst slack at sign-off (ps)
+
+   ====================== ========== ========== ========== ==========
+   mode                   tile SS    tile FF    top SS     top FF
+                          setup      hold       setup      hold
+   ====================== ========== ========== ========== ==========
+   func                   +1.6       +3.2       +6.0       +5.3
+   capture                +1.6       +3.2       +6.3       +5.2
+   staggered shift        +379.9     +3.2       +8.0       +6.1
+   aligned shift                                +39.6      +6.1
+   ====================== ========== ========== ========== ==========
+
+The tile's worst setup is the ``cfg_in[14]`` to ``cfg_out[14]`` feedthrough;
+between registers it is +6.1 ps.
+
+Scan enable into capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read by ``scripts/probes/scan_enable_fall.tcl`` in the sign-off runs' capture
+sessions, and by the flat timing::
+
+   tile:  setup at SS +71.0 ps at u_buffer.u_link_gate.u_icg/SE, hold at FF +14.0 ps
+          at u_route_table.entry[96].value[0]$_DFF_P_/SE (test_se at its 300 ps budget)
+   top:   setup at SS +65.8 ps at u_tile7/test_se, hold at FF +11.6 ps
+          at u_counters.other_delta[25]$_SDFF_PN0_/SE
+   top, the three synchronizer second stages with capture's case analysis taken off:
+          setup at SS +345.1 ps, hold at FF +23.7 ps
+   flat:  setup at SS +64.1 ps at u_tile7/u_buffer.u_link_gate.u_icg/SE, hold at FF
+          +11.5 ps at u_counters.other_delta[25]$_SDFF_PN0_/SE
+
+Project checks
+~~~~~~~~~~~~~~
+
+Scan shift through every chain with STAGGER set and clear and after CAPTURE
+(tile chains 6 of 300 and 7 of 299, top chains 4 of 298 and 2 of 297, no
+wrong bit), the WIR, the four-state reset run, flat timing (setup +4.7 ps
+func, +5.0 ps capture, +7.0 ps staggered shift at SS, hold +2.9 ps at FF),
+physical figures (SLVT 13.1% tile, 16.4% top, 13.5% block; hold buffers
+6.63%, 3.67%, 6.31%; tile utilization 65.0%; channels 1.62, 1.13 and 1.15
+um), clock skew (``clk`` 77.5 ps at SS, 48.0 ps at FF) and the shift budgets
+all pass. They ran on the final databases with the sign-off parasitics, by
+the commands of ``make signoff``'s last step. The flat capture session at SS
+run once with the capture constraints of ``3077f55``, which hold scan enable
+low, fails as it must: ``scan enable fall in capture at slow: setup
+untimed, hold untimed``.
+
+CI
+--
+
+``.ci/run`` from a clean clone of ``79cd454`` with an empty HOME (run ci-12,
+13 min) failed on the top's mutants, 25 of 30 caught (83.3%) against 85%:
+tile 4's ``OVERRUNS`` increment stuck at 0 survived, since after the mend no
+single-bit error overruns. The bench's two-bit case (``81ff480``) kills it,
+and the top's sign-off mutants then caught 26 of 30.

@@ -48,3 +48,6 @@ ci-10,both,detailed placement,,,,,,,,,13,ci-10.rst,.ci/run from a clean clone of
 tile-15,rip_tile,change 1 ECO stage and sign-off,23348,3310,63.8,+6.9,0,+4.0,,0,76,change1.rst,"release 1.1: release 1.0's tile built again from an empty build/ (make tile-final at 0df8e18, 76 min), then change 1's ECO stage in make signoff at a879d42: CONTROL flop on an ungated leaf, stitched into chain 5 (6 chains of 300, 7 of 299), 29 cells added (7 hold buffers), none moved, 0 router violations; SIGNOFF OPEN in both workloads on the equiv tool row (32 syndrome registers undecided), which make equiv-syndrome-change1 proves; setup and hold from sign-off"
 top-22,rip_top,change 1 ECO stage and sign-off,26998,,81.7,+3.8,0,+0.9,0,0,131,change1.rst,"release 1.1: release 1.0's top built again in make signoff at a879d42, change 1's ECO stage on the views of tile-15: 4 cells added, none moved, 65 nets rerouted, no hold buffer; SIGNOFF OPEN in both workloads on sdc (tool rows) and levels (the tile's open row); project checks PASS; setup and hold from sign-off (minutes: the whole make signoff)"
 ci-11,both,detailed placement,,,,,,,,,11,ci-11.rst,".ci/run from a clean clone of e8ae36c with an empty HOME: 4 passed and 0 failed, the change's bench at both levels included"
+tile-16,rip_tile,in-place SLVT stage and sign-off,24102,,65.0,+1.6,0,+3.2,,0,,release12.rst,"release 1.2 laid out afresh from rtl/ (buffer VC from the CRC syndrome, scan enable free in capture): base flow at 68b97b9 (01:50-02:22), closure stage after two mends (FLW-0870, GRT-0228) at e79ac64, views at 52c3d65, in-place SLVT stage at ebf5fd8 (18 cells; the closure database read -8.8 ps at SS); SIGNOFF PASS in both workloads; equiv proves all 3893 registers"
+top-23,rip_top,in-place SLVT stage and sign-off,27438,,,+6.0,0,+5.2,0,0,,release12.rst,"release 1.2: top flow on the final tile views from 03:34 at ebf5fd8, closure stage again after DRT-1231 at deb9d6d (route round 2 clean), in-place SLVT stage at 7b9b2f7 (7 cells); SIGNOFF OPEN on the sdc tool row alone in both workloads; capture holds SE low at three synchronizer second stages; scan enable fall +65.8 ps setup at SS, +11.6 ps hold at FF"
+ci-12,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clone of 79cd454 with an empty HOME: 2 passed, 1 failed (top mutants 25 of 30, 83.3%, against 85%); mended in 81ff480"
