@@ -210,3 +210,9 @@ CI
 tile 4's ``OVERRUNS`` increment stuck at 0 survived, since after the mend no
 single-bit error overruns. The bench's two-bit case (``81ff480``) kills it,
 and the top's sign-off mutants then caught 26 of 30.
+
+Run ci-13 at ``b42c452`` failed in the early sign-off of the top: the capture
+constraints named the SE pin of ``u_core_reset_sync.stage[1]``, which the
+synthesised netlist does not have yet. ``719b828`` applies that hold only
+where the pin exists. Run ci-14, ``.ci/run`` from a clean clone of ``719b828``
+with an empty HOME: 3 passed, 0 failed (10 min).

@@ -51,3 +51,5 @@ ci-11,both,detailed placement,,,,,,,,,11,ci-11.rst,".ci/run from a clean clone o
 tile-16,rip_tile,in-place SLVT stage and sign-off,24102,,65.0,+1.6,0,+3.2,,0,,release12.rst,"release 1.2 laid out afresh from rtl/ (buffer VC from the CRC syndrome, scan enable free in capture): base flow at 68b97b9 (01:50-02:22), closure stage after two mends (FLW-0870, GRT-0228) at e79ac64, views at 52c3d65, in-place SLVT stage at ebf5fd8 (18 cells; the closure database read -8.8 ps at SS); SIGNOFF PASS in both workloads; equiv proves all 3893 registers"
 top-23,rip_top,in-place SLVT stage and sign-off,27438,,,+6.0,0,+5.2,0,0,,release12.rst,"release 1.2: top flow on the final tile views from 03:34 at ebf5fd8, closure stage again after DRT-1231 at deb9d6d (route round 2 clean), in-place SLVT stage at 7b9b2f7 (7 cells); SIGNOFF OPEN on the sdc tool row alone in both workloads; capture holds SE low at three synchronizer second stages; scan enable fall +65.8 ps setup at SS, +11.6 ps hold at FF"
 ci-12,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clone of 79cd454 with an empty HOME: 2 passed, 1 failed (top mutants 25 of 30, 83.3%, against 85%); mended in 81ff480"
+ci-13,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clone of b42c452 with an empty HOME: 2 passed, 1 failed (the early sign-off of the top stopped on the capture constraints: no SE pin at u_core_reset_sync.stage[1] before scan insertion); mended in 719b828"
+ci-14,both,detailed placement,,,,,,,,,10,release12.rst,".ci/run from a clean clone of 719b828 with an empty HOME: 3 passed, 0 failed; top mutants 26 of 30"

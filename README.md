@@ -91,7 +91,9 @@ model and testbench (the `vc_error` case within the `crc` run); the
 constraints of every mode, capture with scan enable free; the flow of both
 levels to GDS with their closure stages and the last in-place SLVT stage of
 each; every sign-off item of the tile; every sign-off item of the top but the sdc `tool:` rows; the project checks on the final databases (scan shift through every chain with STAGGER set and clear and after CAPTURE, the WIR, the four-state reset run, flat timing, physical figures, skew, shift budgets); the hand-off views with an
-early (hold) and a late (setup) timing model for every mode and corner.
+early (hold) and a late (setup) timing model for every mode and corner
+(`make handoff`, manifest of run top-23); CI (`.ci/run` from a fresh clone
+with an empty HOME, run ci-14 at `719b828`: 3 passed, 0 failed).
 
 Open:
 
