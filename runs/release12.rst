@@ -202,6 +202,16 @@ run once with the capture constraints of ``3077f55``, which hold scan enable
 low, fails as it must: ``scan enable fall in capture at slow: setup
 untimed, hold untimed``.
 
+Hand-off
+--------
+
+``make handoff`` at ``bc18e4f`` with a clean tree wrote 24 files of run
+top-23 with their manifest, and ``make handoff-check`` passed on all twelve
+models (func and staggered shift at SS, TT and FF, late and early): worst
+difference -0.20 ps against the tolerance of 2 ps (``xchg_delta_out[39]`` at
+SS), early models optimistic for hold by at most 0.01 ps. The hand-off's
+negative cases and ``make pin-list`` were not run again.
+
 CI
 --
 
