@@ -184,11 +184,11 @@ Buffering and errors
 --------------------
 
 Each tile buffers three flits per VC. A flit arriving on a VC with no free
-entry is dropped and counted in ``OVERRUNS``, and no credit is returned for
-it. An entry whose credit is high in cycle *n* is free for a flit presented in
+entry is dropped and counted in ``OVERRUNS``, and no credit is returned for it.
+An entry whose credit is high in cycle *n* is free for a flit presented in
 cycle *n*\ -1 or later, so a flit presented on a credit that the PCS holds is
-never dropped, also after a bit error in the ``vc`` field of an earlier flit.
-The tile never overwrites a buffered flit.
+never dropped, also after an error in the ``vc`` field alone of an earlier
+flit. The tile never overwrites a buffered flit.
 
 An error of several bits that changes ``vc`` and another field, or an error
 whose syndrome equals one of the three ``vc`` syndromes although ``vc`` is
@@ -523,7 +523,13 @@ synchronously, except for the wrapper instruction register, which
    test_wrstn     Both stages of the instruction register are set to FUNC
                   (000) without a ``test_wrck`` edge, and the bypass register
                   clears. The block returns to functional clocks within four
-                  ``clk`` cycles.
+                  ``clk`` cycles. ``test_wrstn`` must be low over at least
+                  three rising edges of ``clk`` with ``clk`` running, at
+                  power-up as at every other assertion, because the clock
+                  control takes it through a synchronizer on ``clk``. A
+                  shorter pulse sets the WIR to FUNC but can leave the clock
+                  control in its test mode or its power-up mode, which can
+                  hold every clock of the group stopped.
                   The configuration registers, ``CONTROL`` included, keep
                   their values.
    ============== ================================================================
@@ -534,27 +540,24 @@ falls and load again at the fourth edge after it rises. It must be held low for
 at least four cycles. ``rst_n`` must be held low for at least 64 ``clk``
 cycles. The tiles see it three ``clk`` edges after the pin, through a two-stage
 synchronizer and a register. In the cycle that this edge opens, ``link{i}_up``
-and ``xbar{i}_req_valid`` keep their values, a flit presented on the link is
-ignored and a grant is honoured. Both are low from the next cycle. The drain
-ends within 40 cycles of the tiles seeing the reset, and its last departure
-reaches ``xchg_delta_out`` within two more. A flit presented on a link while
-``link{i}_up`` is low is ignored. A flit that is already in the link input
-register when the tile first sees the reset is accepted and drained. A grant
-made in the first cycle of the reset is still honoured with its flit, and its
-credit is returned while ``link{i}_up`` is low. The PCS ignores credits while
-``link{i}_up`` is low. After ``rst_n`` rises, ``link{i}_up`` rises within eight
-cycles and ``link{i}_credit`` is 4'b1111 in the first three cycles in which
-``link{i}_up`` is high. A flit may then be presented in the cycle after the
-first credit.
+and ``xbar{i}_req_valid`` still take the values of normal operation and a grant
+is honoured, but a flit presented on the link is ignored. Both are low from the
+next cycle. The drain ends within 40 cycles of the tiles seeing the reset, and
+its last departure reaches ``xchg_delta_out`` within two more. A flit presented
+on a link while ``link{i}_up`` is low is ignored. A flit that is already in the
+link input register when the tile first sees the reset is accepted and drained.
+A grant made in the first cycle of the reset is still honoured with its flit,
+and its credit is returned while ``link{i}_up`` is low. The PCS ignores credits
+while ``link{i}_up`` is low. After ``rst_n`` rises, ``link{i}_up`` rises within
+eight cycles and ``link{i}_credit`` is 4'b1111 in the first three cycles in
+which ``link{i}_up`` is high. A flit may then be presented in the cycle after
+the first credit.
 
 At power-up ``cnt_rst_n`` and ``rst_n`` are asserted together and held for at
 least 64 cycles with ``clk`` running, so that departures of the drain from a
 random start are cleared by ``cnt_rst_n``. The WIR has no other reset, and
 ``test_wrstn`` must therefore be asserted at power-up as well. It needs no
-``test_wrck`` edge. It must be low over at least three rising edges of ``clk``
-with ``clk`` running, because the clock control takes it through a
-synchronizer on ``clk`` and otherwise keeps its power-up mode, which can hold
-every clock of the group stopped.
+``test_wrck`` edge.
 
 The ``clk`` side of the APB interface checks the core reset once for each
 transfer, as it stands after the fifth ``clk`` edge that follows the
