@@ -84,7 +84,7 @@ if {$built} {
   if {[info exists ::env(TILE_VIEWS)]} {
     set views $::env(TILE_VIEWS)
   } else {
-    set views [file join [file dirname [file dirname [file normalize [info script]]]] build flow results asap7 rip_tile eco]
+    set views [file join [file dirname [file dirname [file normalize [info script]]]] build flow results asap7 rip_tile final]
   }
   if {![info exists ::env(SIGNOFF_ROLE)]} {
     error "staggered shift is timed one corner a session: set SIGNOFF_ROLE to slow, typical or fast"
