@@ -53,3 +53,5 @@ top-23,rip_top,in-place SLVT stage and sign-off,27438,,,+6.0,0,+5.2,0,0,,release
 ci-12,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clone of 79cd454 with an empty HOME: 2 passed, 1 failed (top mutants 25 of 30, 83.3%, against 85%); mended in 81ff480"
 ci-13,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clone of b42c452 with an empty HOME: 2 passed, 1 failed (the early sign-off of the top stopped on the capture constraints: no SE pin at u_core_reset_sync.stage[1] before scan insertion); mended in 719b828"
 ci-14,both,detailed placement,,,,,,,,,10,release12.rst,".ci/run from a clean clone of 719b828 with an empty HOME: 3 passed, 0 failed; top mutants 26 of 30"
+tile-17,rip_tile,in-place SLVT stage and sign-off,24102,,65.0,+1.6,0,+3.2,,0,48,release12_rebuild.rst,"release 1.2 rebuilt from a clean clone of 7634c0c with an empty build/ in one make signoff SIGNOFF_RECORD=--release (08:10-08:58 to the views, sign-off to 09:16); --release SIGNOFF PASS in both workloads (29 passed); every figure as tile-16; database digest differs from tile-16's"
+top-24,rip_top,in-place SLVT stage and sign-off,27438,,,+6.0,0,+5.2,0,0,53,release12_rebuild.rst,"release 1.2 rebuilt in the same invocation (top flow to GDS 08:58-09:51); its staggered-shift sessions stopped on the missing tile arrival files under rip_tile/eco (constraints default, fixed in d8838aa); top sign-off and project checks again at d8838aa on the same databases: --release SIGNOFF FAIL on the sdc tool rows alone (30 passed), project checks PASS; every figure as top-23"

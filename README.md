@@ -13,7 +13,7 @@ fifth tile.
 
 ![routed rip_top](runs/rip_top_route.png)
 
-The routed top of run top-23 (release 1.2), 598.86 um x 95.58 um: eight
+The routed top of run top-23 (release 1.2; run top-24 repeats it), 598.86 um x 95.58 um: eight
 tiles in one row, the top's own cells in the centre, port, repeater and hold
 buffers in the bands above and below the tiles.
 
@@ -25,13 +25,14 @@ that its credit was spent on, and the capture mode times the fall of scan
 enable into the first capture pulse (`runs/release12.rst`). The tile is
 signed off in both workloads. The top is open only on the sdc `tool:` rows
 of `signoff/pending` (below), and the project checks pass. Figures below
-come from runs tile-16 and top-23, built from an empty `build/` at the
-commits that `runs/release12.rst` lists (the last layout change is
-`7b9b2f7`): the tile's sign-off ran at `d9f7bc4`, the top's sign-off and
-the project checks at `7b9b2f7`, the hand-off at `bc18e4f`; between those
-commits only the top's last stage and records changed. The capture
-constraints changed once more at `719b828`, a guard for netlists without
-scan flops that leaves the final netlist's constraints as they were.
+come from runs tile-17 and top-24 (`runs/release12_rebuild.rst`): one
+`make signoff SIGNOFF_RECORD=--release` from a clean clone of `7634c0c`
+with an empty `build/` built both levels and signed off the tile; the
+top's sign-off and the project checks ran again at `d8838aa` on the same
+databases, after that run had found the staggered-shift constraints
+reading the tile's arrival files from a folder that a clean build leaves
+empty. Every figure equals the one of runs tile-16 and top-23
+(`runs/release12.rst`), which were built in several invocations.
 
 ## Releases
 
@@ -39,7 +40,7 @@ scan flops that leaves the final netlist's constraints as they were.
 |---|---|---|---|---|
 | 1.0 | `d0ba549` | 0x52495001 | SIGNOFF PASS in both workloads (tile-14) | SIGNOFF OPEN on sdc in both workloads (top-21) |
 | 1.1 | `7a52284` (databases built at `a879d42`) | 0x52495002 | SIGNOFF OPEN on equiv in both workloads; `--release`: SIGNOFF FAIL, failed: equiv | SIGNOFF OPEN on sdc and levels in both workloads; `--release`: SIGNOFF FAIL, failed: sdc, levels |
-| 1.2 | `7b9b2f7` (layout and top sign-off) | 0x52495003 | SIGNOFF PASS in both workloads (tile-16) | SIGNOFF OPEN on sdc in both workloads (top-23) |
+| 1.2 | `7b9b2f7` (tile-16, top-23); `7634c0c` and `d8838aa` (tile-17, top-24) | 0x52495003 | SIGNOFF PASS in both workloads (tile-16); `--release`: SIGNOFF PASS in both workloads (tile-17) | SIGNOFF OPEN on sdc in both workloads (top-23); `--release`: SIGNOFF FAIL, failed: sdc (top-24) |
 
 Releases 1.0 and 1.1 are built at their commits. Release 1.1's ECO stages,
 patches, make file and sign-off files (`change1.mk`, `eco/`,
@@ -51,16 +52,17 @@ A release run of the top prints SIGNOFF FAIL while the sdc `tool:` rows
 stand: sign-off 1.6d reads the staggered-shift budgets of tiles 1 to 6,
 which count from the tile clock pin plus the mean clock arrival of the
 tile's registers, as counted from the mean arrival of the top's registers
-(`[0.1908, 0.5309] ns` on link inputs against `[0, 0.32]` in run top-23).
+(`[0.1908, 0.5309] ns` on link inputs against `[0, 0.32]` in runs top-23
+and top-24).
 `make shift-budgets` stands in.
 
 ## Targets and results
 
-Release 1.2, sign-off 1.6d (runs tile-16 and top-23), and the project
-checks on the same databases. TNS is 0 in every mode at every corner of
+Release 1.2, sign-off 1.6d (runs tile-17 and top-24, the same figures as
+tile-16 and top-23), and the project checks on the same databases. TNS is 0 in every mode at every corner of
 both levels.
 
-| target | requirement | rip_tile (tile-16) | rip_top (top-23) |
+| target | requirement | rip_tile (tile-17) | rip_top (top-24) |
 |---|---|---|---|
 | setup, func and capture | 0.909 ns at SS and FF | +1.6 ps at SS (`cfg_in[14]` to `cfg_out[14]`; +6.1 ps between registers), +56.0 ps at FF | +6.0 ps func, +6.3 ps capture at SS; +138.8 ps at FF |
 | hold, func and capture | 8 ps uncertainty | +3.2 ps at FF, +16.3 ps at SS | +5.3 ps func, +5.2 ps capture at FF; +26.3 ps at SS |
@@ -100,7 +102,7 @@ Open:
 
 * The sdc `tool:` rows `rip_top:sdc` and `rip_top_shift:sdc` (above). While
   they stand the top prints SIGNOFF OPEN and its release run cannot pass.
-  They were tried again in run top-23 with the same kind of reading.
+  They were tried again in runs top-23 and top-24 with the same reading.
 * The capture mode holds scan enable low at the SE pins of the second
   stages of the three reset synchronizers (core, counter and APB), because
   sign-off's crossings check otherwise reads their scan input as logic
@@ -113,9 +115,10 @@ Open:
   flit on the VC that holds it (interface manual, Buffering and errors).
 * Margins are thin: tile setup +1.6 ps at SS on a `cfg` feedthrough, tile
   hold +3.2 ps at FF, flat hold +2.9 ps at FF.
-* The build was not one invocation at one commit (below and
-  `runs/release12.rst`), and no release run (`--release`) was made of
-  release 1.2.
+* The layout of runs tile-17 and top-24 came from one invocation at
+  `7634c0c`, but the top's sign-off and the project checks had to run again
+  at `d8838aa` (a constraints default, no flow input); no single
+  invocation at one commit has yet run all of `make signoff` to its end.
 * Release 1.0's and 1.1's own figures were not measured again.
 
 ## Using it
@@ -136,8 +139,9 @@ ASAP7 platform, OpenROAD and OpenSTA, Yosys, Verilator and Icarus Verilog.
 | `make tile-check`, `make tile-early`, `make top-early` | floorplan targets and early sign-off |
 | `scripts/probes/scan_enable_fall.tcl` | the worst setup and hold of the scan enable fall, read in a sign-off run's capture session |
 
-Release 1.2's build ran from an empty `build/` in several invocations of
-`make`, with the mends between them that `runs/release12.rst` lists; it
-was not repeated in one invocation at one commit. `build/` holds every
+Release 1.2's first build (tile-16, top-23) ran in several invocations of
+`make`, with the mends between them that `runs/release12.rst` lists; the
+rebuild (tile-17, top-24) ran in one invocation at `7634c0c` up to the
+top's sign-off, which ran again at `d8838aa` (`runs/release12_rebuild.rst`). `build/` holds every
 result and may be a link to a cache folder. Run records are in `runs/`
 (`runs/runs.csv` lists every run).
