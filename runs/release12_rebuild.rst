@@ -103,3 +103,26 @@ given there.
 The final databases' digests differ from those of tile-16 and top-23
 (``runs/databases.csv``). The earlier databases are not on this machine, so
 the two were not compared file by file.
+
+Hand-off
+--------
+
+In the same clone at ``bbb6dfb`` (clean tree, database digests of runs tile-17
+and top-24 in ``runs/databases.csv``), 11:53 to 12:30:
+
+* ``make handoff``: ``manifest: 24 files of run top-24 at bbb6dfb``.
+* ``make handoff-check``: MODEL CHECK PASS on all twelve models (func and
+  staggered shift at SS, TT and FF, late and early), worst difference
+  -0.20 ps against the tolerance of 2 ps, early models optimistic for hold
+  by at most 0.01 ps.
+* ``make handoff-check-negative``: all four cases fail as they must (driving
+  cell kept, +93.24 ps; late model read for hold, +91.36 ps; late model
+  read for min, 3,700 misses; a GDS whose tile holds no shapes).
+* ``make pin-list``: 3,741 pins, the same rows as before; only the header's
+  run changed (top-24).
+
+CI
+--
+
+Run ci-15: ``.ci/run`` from a clean clone of ``83de404`` with an empty HOME,
+12:05 to 12:14, while the hand-off ran beside it: ``3 passed, 0 failed``.

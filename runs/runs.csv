@@ -55,3 +55,4 @@ ci-13,both,detailed placement,,,,,,,,,13,release12.rst,".ci/run from a clean clo
 ci-14,both,detailed placement,,,,,,,,,10,release12.rst,".ci/run from a clean clone of 719b828 with an empty HOME: 3 passed, 0 failed; top mutants 26 of 30"
 tile-17,rip_tile,in-place SLVT stage and sign-off,24102,,65.0,+1.6,0,+3.2,,0,48,release12_rebuild.rst,"release 1.2 rebuilt from a clean clone of 7634c0c with an empty build/ in one make signoff SIGNOFF_RECORD=--release (08:10-08:58 to the views, sign-off to 09:16); --release SIGNOFF PASS in both workloads (29 passed); every figure as tile-16; database digest differs from tile-16's"
 top-24,rip_top,in-place SLVT stage and sign-off,27438,,,+6.0,0,+5.2,0,0,53,release12_rebuild.rst,"release 1.2 rebuilt in the same invocation (top flow to GDS 08:58-09:51); its staggered-shift sessions stopped on the missing tile arrival files under rip_tile/eco (constraints default, fixed in d8838aa); top sign-off and project checks again at d8838aa on the same databases: --release SIGNOFF FAIL on the sdc tool rows alone (30 passed), project checks PASS; every figure as top-23"
+ci-15,both,detailed placement,,,,,,,,,9,release12_rebuild.rst,".ci/run from a clean clone of 83de404 with an empty HOME: 3 passed, 0 failed"

@@ -94,9 +94,9 @@ constraints of every mode, capture with scan enable free; the flow of both
 levels to GDS with their closure stages and the last in-place SLVT stage of
 each; every sign-off item of the tile; every sign-off item of the top but the sdc `tool:` rows; the project checks on the final databases (scan shift through every chain with STAGGER set and clear and after CAPTURE, the WIR, the four-state reset run, flat timing, physical figures, skew, shift budgets); the hand-off views with an
 early (hold) and a late (setup) timing model for every mode and corner
-(`make handoff`, manifest of run top-23; `make handoff-check` MODEL CHECK
+(`make handoff`, manifest of run top-24; `make handoff-check` MODEL CHECK
 PASS on all twelve models, worst -0.20 ps); CI (`.ci/run` from a fresh clone
-with an empty HOME, run ci-14 at `719b828`: 3 passed, 0 failed).
+with an empty HOME, run ci-15 at `83de404`: 3 passed, 0 failed).
 
 Open:
 
