@@ -9,7 +9,8 @@ invocation::
    make signoff SIGNOFF_RECORD=--release
 
 Both levels' sign-off ran with ``--release``, so every open item counts as a
-failure, and the lock was compared through ``../shared`` beside the clone.
+failure, and the lock check compared the locked limits, which lay beside the
+clone.
 
 Timeline
 --------
